@@ -2,6 +2,14 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/mrx_core.toml
 
+# SOURCE DATES
+# A checkout gives every file a new date. Files whose content matches the last build get their recorded
+# dates back first, so that make and the flow redo only the stages whose inputs changed.
+SOURCE_DATES := $(shell $(PYTHON) scripts/restore_dates.py --record build/source_dates.json)
+ifneq ($(lastword $(SOURCE_DATES)),ok)
+$(error scripts/restore_dates.py failed: $(SOURCE_DATES))
+endif
+
 .PHONY: help test model-test cases function signoff picture
 
 help:
@@ -26,11 +34,21 @@ function: kit
 
 test: model-test function ci-flow
 
-# LAYOUT PICTURE
-# runs/placed.png is made here from the placed database and committed.
+# LAYOUT PICTURES
+# runs/placed.png is drawn from the placed database and runs/routed.png from the final GDS, and both are committed.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
 picture:
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(ORFS_RESULTS)/3_place.odb --png runs/placed.png
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $(ECO_RESULTS)/6_final.gds --png runs/routed.png
 
 # SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off reads the ECO stage's database, and the project's own checks run on the same layout.
+# Every part runs, and the target fails afterwards if any part failed.
+OWN_CHECKS = clock-reports four-state scan-shift macro-reset-check checks-bad-input
+
+signoff: $(ECO_RESULTS)/6_final.gds kit
+	rm -f build/signoff_failed
+	signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> build/signoff_failed
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) || echo "own checks" >> build/signoff_failed
+	! test -e build/signoff_failed || { echo "failed: $$(cat build/signoff_failed)"; exit 1; }

@@ -27,19 +27,26 @@ puts "ECO start"
 source [file join [file dirname [info script]] stage_timing.tcl]
 check_antennas
 
-# GLOBAL ROUTE
-# The resizer rebuilds nets from global routes, and those that the router derives from detailed wires stop
-# short of the pins (RSZ-0074). Every signal wire is therefore removed and the design is routed again from
-# fresh global routes, with the placement kept.
-remove_fillers
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# PLACEMENT AND CONNECTIONS BEFORE
+# Each instance's master and place, and each net's pins, are kept to find what the repair touched.
+proc eco_instances {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
+  return $places
 }
-source [file join [file dirname [info script]] global_route_setup.tcl]
-global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
-estimate_parasitics -global_routing
+proc eco_connections {block} {
+  set connections [dict create]
+  foreach net [$block getNets] {
+    set pins [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    dict set connections [$net getName] $pins
+  }
+  return $connections
+}
+remove_fillers
+set places_before [eco_instances $block]
+set connections_before [eco_connections $block]
 
 # REPAIR
 # The test pin nets are released for the electrical repair, as after the tree, and then held low again as the
@@ -50,11 +57,64 @@ source [file join [file dirname [info script]] release_test_pins.tcl]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing_helper
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion_repaired.rpt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO cells kept in place: [llength $locked] of [llength [$block getInsts]]"
+
+# TOUCHED NETS
+# A net whose pins changed or whose cells moved or were resized loses its wires and is routed again.
+set places_after [eco_instances $block]
+set moved [dict create]
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $connections_before $name]}]
+  if {!$touched} {
+    set pins [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    set touched [expr {$pins ne [dict get $connections_before $name]}]
+  }
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO cells added or changed: [dict size $moved], nets rerouted: $rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
 # DETAILED ROUTE
+# Nets that keep their wires are taken as routed, so the router works on the touched nets and their
+# neighbours.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 

@@ -39,6 +39,9 @@ flow-synth: kit
 	! grep -E "WARNING STA-[0-9]+\].*(not found|no valid|ignored)" $(ORFS_LOGS)/1_synth.log
 
 # FLOORPLAN
+# The outline is fixed at RTL freeze to the core that the frozen design's synthesis gave.
+FLOORPLAN_ARGS = --core 2226.24 1481.76
+
 # A new synthesis or a changed floorplan script restarts the flow from the floorplan.
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/place_lo_registers.tcl flow/scan_replace.tcl flow/pdn.tcl flow/tracks.tcl
 
@@ -62,6 +65,9 @@ flow-place: flow-global-place
 	  TIMING_DB=3_6_place_repair_timing.odb TIMING_REPORT=3_7_timing.rpt PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(ORFS_RESULTS)/3_6_place_repair_timing.odb \
 	  --floorplan $(FLOORPLAN_BUILD)/floorplan.json --config flow/config.mk --legalized
+
+# The back end starts from this database, which the flow remakes only when its inputs are newer.
+$(ORFS_RESULTS)/3_place.odb: flow-place ;
 
 # CI
 flow-early: flow-global-place

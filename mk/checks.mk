@@ -1,5 +1,5 @@
 CHECKS_BUILD = build/checks
-SCAN_ODB ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(ORFS_RESULTS)/$(stage).odb)))
+SCAN_ODB ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(BACKEND_RESULTS)/6_final.odb $(BACKEND_RESULTS)/5_route.odb $(ORFS_RESULTS)/3_place.odb))
 
 .PHONY: four-state scan-shift macro-reset-check checks-bad-input
 
@@ -8,7 +8,7 @@ four-state:
 	$(PYTHON) scripts/four_state_check.py --build $(CHECKS_BUILD)/four_state
 
 # SCAN SHIFT
-# The latest database from placement on holds the stitched chains.
+# The latest database holds the stitched chains, and the final one its netlist after every repair.
 scan-shift:
 	@test -n "$(SCAN_ODB)" || { echo "scan-shift: no database from placement or later in $(ORFS_RESULTS)"; exit 1; }
 	$(OPENROAD_PYTHON) scripts/scan_shift_check.py --odb $(SCAN_ODB) --build $(CHECKS_BUILD)/scan_shift

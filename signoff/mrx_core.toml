@@ -2,10 +2,17 @@ include = "signoff/mrx_core.limits.toml"
 design = "design.json"
 patience = 4
 
+# LAYOUT
+# Synthesis and placement run in build/flow, the back end from the clock tree on in build/backend. The final
+# database is that of the ECO stage, which starts from the routed database of the back end.
+[vars]
+layout = "build/backend/results/ihp-sg13g2/mrx_core/eco"
+final = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/mrx_core/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mrx_core/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mrx_core/base/6_final.gds"
+odb = "$layout/$final.odb"
+gds = "$layout/$final.gds"
 
 # AGED SLOW CORNER
 [[corner]]
@@ -55,3 +62,44 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# CROSSINGS
+# Synthesis merges the top bit of each Gray pointer with the equal top bit of its binary count, so that bit
+# crosses from the binary register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_gray", "u_rx_fifo.wr_binary[4]", "u_rx_fifo.rd_gray", "u_rx_fifo.rd_binary[4]",
+        "u_tx_fifo.wr_gray", "u_tx_fifo.wr_binary[5]", "u_tx_fifo.rd_gray", "u_tx_fifo.rd_binary[5]"]
+reason = "Gray-coded write and read pointers of both host FIFOs. Each bit enters the other clock through its own two-flop sync_cell, and only one bit changes per write or read."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_word[*].word_q", "u_tx_fifo.g_word[*].word_q"]
+to = ["u_rx_fifo.rd_data", "u_tx_fifo.rd_data"]
+reason = "FIFO storage words, written in the write clock and loaded into the read register only when the synchronized write pointer shows the word filled. A word is not written again until the synchronized read pointer has passed it, so it is stable while it is read."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_reset.sync_chain[7]", "u_host_reset_in_smp.sync_chain[1]"]
+to = ["u_smp_fifo_state_sync.sync_q1"]
+reason = "Reset state of the clk_smp FIFO half, the AND of the two clk_smp reset synchronizer outputs, carried into clk_host by a two-flop sync_cell that keeps the clk_host half in reset until the clk_smp half has left it. Either input falls only after the same reset has already put this synchronizer in reset from the clk_host side, so a glitch of the AND is never taken."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_smp_reset.sync_chain", "u_smp_reset_in_host.sync_chain"]
+modes = ["func"]
+reason = "rst_smp_n is asynchronous to both clocks. It is asserted and released at a clock edge through an eight-flop chain in clk_smp and a two-flop chain in clk_host."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_host_n"]
+to = ["u_host_reset.sync_chain", "u_host_reset_in_smp.sync_chain"]
+modes = ["func"]
+reason = "rst_host_n is asynchronous to both clocks. It resets clk_host at once and is released through a two-flop chain, and it reaches clk_smp through a two-flop chain that asserts and releases at a clock edge."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n", "rst_host_n"]
+modes = ["shift"]
+reason = "In shift mode scan_mode bypasses every reset synchronizer, so rst_smp_n and rst_host_n reach the flops of both clocks directly. The shift constraints time each as a test input of its own clock."
