@@ -60,9 +60,13 @@ set_output_delay -min 0.0 {*}$host_outside $host_outputs
 
 # CLOCK DOMAIN CROSSINGS
 # No chain crosses a domain, but the functional crossings between clk_smp and clk_host are still there, with
-# the same 4.0 ns bound as in functional mode.
-set_max_delay 4.0 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_host]
-set_max_delay 4.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_smp]
+# the same 4.0 ns bound as in functional mode. The bound is set between registers, because with test mode
+# high each reset port also reaches the other clock's flops through the bypassed synchronizers, and those
+# paths are test inputs timed against the 50 ns shift period like every other port.
+set smp_registers [all_registers -clock clk_smp]
+set host_registers [all_registers -clock clk_host]
+set_max_delay 4.0 -ignore_clock_latency -from $smp_registers -to $host_registers
+set_max_delay 4.0 -ignore_clock_latency -from $host_registers -to $smp_registers
 # Every crossing is sampled by a synchronizer or qualified by one, so a hold check between the domains has no meaning.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_host]
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_smp]

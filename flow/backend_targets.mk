@@ -49,13 +49,16 @@ flow-final: $(BACKEND_RESULTS)/6_final.gds
 
 # ECO
 # The ECO runs on the final database and writes its result as the fill stage of its own variant, from which
-# the stock final report and GDS steps are run. Its database is the one that sign-off reads.
+# the stock final report and GDS steps are run. Its database is the one that sign-off reads. Sign-off reads
+# the slow corner with 12% more wire capacitance than the flow's extraction, so the ECO repairs slew and
+# capacitance 20% inside their limits.
 ECO_SOURCES = flow/eco.tcl flow/release_test_pins.tcl flow/stage_timing.tcl
+ECO_MARGINS = SLEW_MARGIN=20 CAP_MARGIN=20
 
-$(ECO_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.gds $(ECO_SOURCES)
+$(ECO_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.gds $(ECO_SOURCES) flow/backend_targets.mk
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco $(ECO_MARGINS) \
 	  ECO_DB=$(BACKEND_RESULTS)/6_final.odb ECO_SPEF=$(BACKEND_RESULTS)/6_final.spef
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
