@@ -45,7 +45,7 @@ picture:
 # SIGN-OFF
 # The whole sign-off reads the ECO stage's database, and the project's own checks run on the same layout.
 # Every part runs, and the target fails afterwards if any part failed.
-OWN_CHECKS = clock-reports four-state scan-shift macro-reset-check checks-bad-input
+OWN_CHECKS = clock-report clock-trunks four-state scan-shift macro-reset-check checks-bad-input
 
 signoff: $(ECO_RESULTS)/6_final.gds kit
 	rm -f build/signoff_failed

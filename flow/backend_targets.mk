@@ -10,7 +10,7 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(absp
 BACKEND_SOURCES = flow/config.mk flow/backend.mk flow/clock_ndr.tcl constraints/mrx_core_func.sdc
 TRUNK_REPORT = openroad -python -exit -no_splash scripts/clock_trunk_report.py
 
-.PHONY: flow-cts flow-route flow-final flow-eco clock-reports flow-views
+.PHONY: flow-cts flow-route flow-final flow-eco clock-report clock-trunks flow-views
 
 # CLOCK TREE
 # The back end starts from the placement run's legalized database, in a variant of its own. Timing is repaired
@@ -49,16 +49,13 @@ flow-final: $(BACKEND_RESULTS)/6_final.gds
 
 # ECO
 # The ECO runs on the final database and writes its result as the fill stage of its own variant, from which
-# the stock final report and GDS steps are run. Its database is the one that sign-off reads. Sign-off reads
-# the slow corner with 12% more wire capacitance than the flow's extraction, so the ECO repairs slew and
-# capacitance 20% inside their limits.
-ECO_SOURCES = flow/eco.tcl flow/release_test_pins.tcl flow/stage_timing.tcl
-ECO_MARGINS = SLEW_MARGIN=20 CAP_MARGIN=20
+# the stock final report and GDS steps are run. Its database is the one that sign-off reads.
+ECO_SOURCES = flow/eco.tcl flow/release_test_pins.tcl flow/stage_timing.tcl flow/global_route_setup.tcl
 
-$(ECO_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.gds $(ECO_SOURCES) flow/backend_targets.mk
+$(ECO_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.gds $(ECO_SOURCES)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco $(ECO_MARGINS) \
+	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_DB=$(BACKEND_RESULTS)/6_final.odb ECO_SPEF=$(BACKEND_RESULTS)/6_final.spef
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
@@ -71,17 +68,20 @@ flow-eco: $(ECO_RESULTS)/6_final.gds
 # extracted parasitics.
 ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/mrx_core/$(ECO_VARIANT)
 
-clock-reports: $(ECO_RESULTS)/6_final.gds
+clock-report: $(ECO_RESULTS)/6_final.gds
 	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
 	  RUN_LOG_NAME_STEM=6_clock_report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc) SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb \
 	  CLOCK_REPORT=$(ECO_REPORTS)/6_clock_report.rpt
+
+clock-trunks: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_REPORTS)
 	$(TRUNK_REPORT) --odb $(ECO_RESULTS)/6_final.odb --report $(ECO_REPORTS)/6_clock_trunks.rpt
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, because a session with several corners gives the
 # fast view the slow clock-to-output times.
-flow-views: $(ECO_RESULTS)/6_final.gds clock-reports
+flow-views: $(ECO_RESULTS)/6_final.gds
 	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-generate_abstract CORNERS=slow
 	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-generate_abstract CORNERS=typ
 	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-generate_abstract CORNERS=fast
@@ -93,5 +93,4 @@ flow-views: $(ECO_RESULTS)/6_final.gds clock-reports
 	cp $(ECO_RESULTS)/mrx_core_fast.lib $(HANDOFF_DIR)/mrx_core_fast_1p32V_m40C.lib
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/mrx_core.v
 	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/mrx_core.spef
-	cp $(ECO_REPORTS)/6_clock_trunks.rpt $(HANDOFF_DIR)/mrx_core_clock_trunks.rpt
 	cp constraints/mrx_core_func.sdc constraints/mrx_core_shift.sdc $(HANDOFF_DIR)/

@@ -44,6 +44,7 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOORPLAN_DIR)/lo_registers.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/cut_macro_rows.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 

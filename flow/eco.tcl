@@ -1,4 +1,8 @@
 # SESSION
+# Sign-off reads the slow corner with 12% more wire capacitance than the flow's extraction, so slew and
+# capacitance are repaired 20% inside their limits here.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
@@ -52,6 +56,9 @@ set connections_before [eco_connections $block]
 # The test pin nets are released for the electrical repair, as after the tree, and then held low again as the
 # functional SDC holds them. Reading the SDC a second time would replace port delays that have a reference
 # pin, which OpenSTA does not survive.
+# The global router gets the layer ranges and adjustments of the flow, so that its incremental run sees the
+# same capacity and reroutes only the nets that the repair touched.
+source [file join [file dirname [info script]] global_route_setup.tcl]
 global_route -start_incremental
 source [file join [file dirname [info script]] release_test_pins.tcl]
 repair_design_helper
@@ -77,7 +84,9 @@ foreach inst $locked {
 puts "ECO cells kept in place: [llength $locked] of [llength [$block getInsts]]"
 
 # TOUCHED NETS
-# A net whose pins changed or whose cells moved or were resized loses its wires and is routed again.
+# A net whose pins changed or whose cells moved or were resized loses its wires and is routed again. Every
+# clock net is routed again as well, from its guides: the router left 153 clock nets open and short of
+# metal area when it kept their wires under the trunk rule.
 set places_after [eco_instances $block]
 set moved [dict create]
 dict for {name place} $places_after {
@@ -91,7 +100,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $connections_before $name]}]
+  set touched [expr {![dict exists $connections_before $name] || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
   if {!$touched} {
     set pins [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
     set touched [expr {$pins ne [dict get $connections_before $name]}]

@@ -43,7 +43,7 @@ flow-synth: kit
 FLOORPLAN_ARGS = --core 2226.24 1481.76
 
 # A new synthesis or a changed floorplan script restarts the flow from the floorplan.
-FLOORPLAN_SCRIPTS = flow/floorplan.py flow/place_lo_registers.tcl flow/scan_replace.tcl flow/pdn.tcl flow/tracks.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.py flow/place_lo_registers.tcl flow/scan_replace.tcl flow/pdn.tcl flow/tracks.tcl flow/cut_macro_rows.tcl
 
 $(FLOORPLAN_BUILD)/floorplan.mk: $(ORFS_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
 	python3 flow/floorplan.py --stat $(ORFS_REPORTS)/synth_stat.txt --out $(FLOORPLAN_BUILD) $(FLOORPLAN_ARGS) \
@@ -87,3 +87,8 @@ check-cases: kit $(ORFS_RESULTS)/3_3_place_gp.odb
 	  openroad -exit -no_splash tests/cases/flow/macro_facing_edge.tcl
 	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_BUILD)/macro_facing_edge.odb \
 	  --floorplan $(FLOORPLAN_BUILD)/floorplan.json --config flow/config.mk
+	GOOD_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb BAD_ODB=$(FLOW_BUILD)/row_across_macro.odb \
+	  openroad -exit -no_splash tests/cases/flow/row_across_macro.tcl
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_BUILD)/row_across_macro.odb \
+	  --floorplan $(FLOORPLAN_BUILD)/floorplan.json --config flow/config.mk > $(FLOW_BUILD)/row_across_macro.log 2>&1
+	grep -q "rows: ROW_ACROSS crosses u_plan_ram" $(FLOW_BUILD)/row_across_macro.log

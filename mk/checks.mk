@@ -18,7 +18,8 @@ macro-reset-check:
 	$(OPENROAD_PYTHON) scripts/macro_reset_check.py --netlist $(ORFS_RESULTS)/1_2_yosys.v
 
 # OWN CHECKS ON BAD INPUT
-# Each check must fail here, with the message that names the planted fault.
+# Each check must fail here, with the message that names the planted fault. The clock report is given a
+# database without a tree and the trunk report one without detailed wires.
 checks-bad-input:
 	@test -n "$(SCAN_ODB)" || { echo "checks-bad-input: no database from placement or later"; exit 1; }
 	rm -rf $(CHECKS_BUILD)/bad_rtl
@@ -38,3 +39,11 @@ checks-bad-input:
 	! $(OPENROAD_PYTHON) scripts/scan_shift_check.py --odb $(CHECKS_BUILD)/scan_enable_tied.odb \
 	  --build $(CHECKS_BUILD)/scan_shift_bad > $(CHECKS_BUILD)/scan_shift_bad.log 2>&1
 	grep -q "SCAN FAIL chain" $(CHECKS_BUILD)/scan_shift_bad.log
+	! $(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=clock_report_untreed CLOCK_DB=$(BACKEND_RESULTS)/3_place.odb CLOCK_SPEF= \
+	  PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc) SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb \
+	  CLOCK_REPORT=$(abspath $(CHECKS_BUILD))/clock_report_untreed.rpt > $(CHECKS_BUILD)/clock_report_bad.log 2>&1
+	grep -q "clk_smp drives [0-9]* pins with no tree between" $(CHECKS_BUILD)/clock_report_bad.log
+	! $(TRUNK_REPORT) --odb $(BACKEND_RESULTS)/5_1_grt.odb --report $(CHECKS_BUILD)/clock_trunks_unrouted.rpt \
+	  > $(CHECKS_BUILD)/clock_trunks_bad.log 2>&1
+	grep -q "FAIL clk_smp: no wire on any layer" $(CHECKS_BUILD)/clock_trunks_bad.log

@@ -139,6 +139,12 @@ def check_macros(block, layout, core, legalized):
     if "corr2" in placed and "corr1" in placed:
         channel = placed["corr2"][1][1] - placed["corr1"][1][3]
         check(channel >= layout["pin_channel"], f"keep-outs: the correction buffers' shared channel is {channel:.1f} um")
+    # ROWS
+    # A row across a macro gets a Metal1 rail that touches the macro's own Metal1.
+    for row in block.getRows():
+        area = box_um(block, row.getBBox())
+        for role, (inst, box) in placed.items():
+            check(not overlaps(area, box), f"rows: {row.getName()} crosses {inst.getName()}")
     names = list(placed.values())
     for index, (first, a) in enumerate(names):
         for second, b in names[index + 1:]:

@@ -34,10 +34,11 @@ set latencies [::clock_arrival::latencies {}]
 if {![dict exists $latencies $clock]} {
   error "no propagated arrival of $clock was found at any register"
 }
-# A database without a tree still gives small arrivals, so sinks on the port's own net are refused.
+# A database without a tree still gives small arrivals, so sinks on the port's own net are refused. Antenna
+# diodes on that net are no sinks.
 set untreed 0
 foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
-  if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+  if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv|slgcp|antenna)} [[[$iterm getInst] getMaster] getName]]} {
     incr untreed
   }
 }
