@@ -263,6 +263,7 @@ At 3:2 that is 2226.24 x 1481.76 um on the site and row grid, and the die adds 1
 - The LO registers are placed and fixed in the north-east corner, beyond the north row, close to the ``lo_*`` pins.
 - The four correction SRAMs form two facing rows in the south, centred, with a 120 um channel between their pin edges for the capture registers. The upper row is R0 and the lower row MX.
 - Every macro keeps a 20 um halo. Pinless channels between macros (60 um) get soft placement blockages.
+- No cell row crosses a macro. Rows are split 2 um from each macro's edge, so that no Metal1 rail runs over an SRAM.
 - Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so only Metal5 crosses them.
 
 Clock tree and power grid

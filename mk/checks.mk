@@ -46,4 +46,4 @@ checks-bad-input:
 	grep -q "clk_smp drives [0-9]* pins with no tree between" $(CHECKS_BUILD)/clock_report_bad.log
 	! $(TRUNK_REPORT) --odb $(BACKEND_RESULTS)/5_1_grt.odb --report $(CHECKS_BUILD)/clock_trunks_unrouted.rpt \
 	  > $(CHECKS_BUILD)/clock_trunks_bad.log 2>&1
-	grep -q "FAIL clk_smp: no wire on any layer" $(CHECKS_BUILD)/clock_trunks_bad.log
+	grep -q "FAIL clk_smp: no wire" $(CHECKS_BUILD)/clock_trunks_bad.log

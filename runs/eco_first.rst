@@ -34,7 +34,8 @@ The whole ``signoff run`` on the ECO database failed routing and parasitics on c
 
 The same check on the final database before the ECO passed (parasitics 3 of 3), and a diagnostic run of the ECO's first half listed no clock net among those whose wires it removed.
 The ECO session had not read ``flow/global_route_setup.tcl``, so its incremental global route ran with the platform's layer adjustments and without the clock layer range of the main flow.
-We take that as the likely cause, since the damaged nets are all clock nets, the ones that the range applies to, but the run does not prove it.
-The script now reads the same set-up before ``global_route -start_incremental``.
+With the set-up read, the first pass of the route was the same as here (1,540 violations), so it is unlikely to be the cause. That run was stopped after its first pass.
+All the damaged nets are clock nets whose wires the router had kept, and the cause inside the router is not known.
+``eco_second.rst`` removes the wires of every clock net as well and routes them again from their guides.
 
 The DRC and LVS checks of that run found no GDS, because a rerun of the ECO had removed the folder's results while sign-off was reading them. Those two checks were not judged on this database.

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Placement runs of ``mrx_core``. The first four placed the RTL as it stood before ``ITERATIONS`` was set to 12; the last places the landed RTL.
-Setup is at the aged slow corner and hold at the fast corner, against the functional SDC with ideal clocks and placement parasitics.
-Nothing here is routed, so overflow and DRC counts are not measured yet.
+Runs of ``mrx_core``. The first four placed the RTL as it stood before ``ITERATIONS`` was set to 12, and the rest take the frozen RTL (``rtl_freeze.rst``) from placement to the final layout.
+Setup is at the aged slow corner and hold at the fast corner.
+Placement rows use ideal clocks and placement parasitics, clock-tree rows global-route estimates, and the routed rows sign-off's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -92,5 +92,33 @@ Nothing here is routed, so overflow and DRC counts are not measured yet.
      - not measured
      - ``clock_tree_landed.rst``
 
-Area is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2.
+   * - frozen RTL, detailed route and final stage
+     - final database, before the ECO
+     - +0.637 (sign-off)
+     - 0
+     - -0.006 (sign-off, 1 endpoint)
+     - 0
+     - 0 router violations, 0 antenna; DRC and LVS fail on rows across the north SRAMs
+     - 1,121,844 (cells)
+     - ``route_landed.rst``
+   * - first ECO
+     - final database
+     - +0.555 (sign-off)
+     - 0
+     - -0.007 (sign-off, 14 endpoints)
+     - 0
+     - 153 clock nets open
+     - 1,124,000 (cells)
+     - ``eco_first.rst``
+   * - second ECO, every clock net routed again
+     - final database
+     - +0.657 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS fail on rows across the north SRAMs
+     - 1,124,017 (cells)
+     - ``eco_second.rst``, ``signoff_whole.rst``
+
+Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).
