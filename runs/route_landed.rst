@@ -4,6 +4,20 @@ Detailed route of the landed RTL
 The global-route database of ``clock_tree_landed.rst`` (clean checkout of commit 385914d) was routed in detail with the committed settings of ``flow/backend.mk`` on eight threads: ORFS ``do-5_2_route``, then fill and the route database.
 The tracks of ``flow/tracks.tcl`` and the global-route layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above were in place, as they were for the earlier RTL whose route was stopped after three passes (``clock_tree_route.rst``).
 
+Congestion
+----------
+
+Global routing of the same database had no overflow on any layer:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          217853        106181           48.74%             0 /  0 /  0
+   Metal3          382779        188751           49.31%             0 /  0 /  0
+   Metal4          538120         66687           12.39%             0 /  0 /  0
+   Metal5          648610         98751           15.23%             0 /  0 /  0
+   Total          1787362        460370           25.76%             0 /  0 /  0
+
 Convergence
 -----------
 

@@ -36,7 +36,7 @@ Verdicts
      - fail: 57 slew and 2 capacitance pins at the aged slow corner
    * - drc
      - fail: M1.b 9,797 and M1.e 3,578, all at the north SRAMs' top rows
-     - DRC_AFTER
+     - not finished when this record was written: the deck had run 80 minutes, as long as the whole run before the ECO took for it
    * - lvs
      - fail: 6,005 and 6,330 faults at the SRAM masters' edges
      - fail: the same 6,005 and 6,330 faults
@@ -45,7 +45,7 @@ Verdicts
      - not applicable
    * - verdict
      - SIGNOFF FAIL
-     - VERDICT_AFTER
+     - not reached before the DRC deck ends
 
 The DRC deck alone took 88 minutes of the run before the ECO, which took 92 minutes in all on ten cores.
 
