@@ -13,4 +13,4 @@ mrx_core,power_mw,58.141
 mrx_core,setup_slack_ns,0.656655
 mrx_core,synth_cells,56569
 mrx_core,timed_endpoints,44791
-mrx_core,wire_length_um,3.20431e+06
+mrx_core,wire_length_um,3.21582e+06

@@ -36,7 +36,7 @@ Verdicts
      - fail: 57 slew and 2 capacitance pins at the aged slow corner
    * - drc
      - fail: M1.b 9,797 and M1.e 3,578, all at the north SRAMs' top rows
-     - not finished when this record was written: the deck had run 80 minutes, as long as the whole run before the ECO took for it
+     - fail: the same M1.b 9,797 and M1.e 3,578 markers
    * - lvs
      - fail: 6,005 and 6,330 faults at the SRAM masters' edges
      - fail: the same 6,005 and 6,330 faults
@@ -45,9 +45,10 @@ Verdicts
      - not applicable
    * - verdict
      - SIGNOFF FAIL
-     - not reached before the DRC deck ends
+     - SIGNOFF FAIL (drc, lvs, electrical)
 
-The DRC deck alone took 88 minutes of the run before the ECO, which took 92 minutes in all on ten cores.
+The DRC deck alone took 88 minutes of the run before the ECO (92 minutes in all on ten cores) and 93 minutes of the run after it.
+The rows of ``signoff/pending`` were written while the run after the ECO was going, so its verdict is FAIL and not OPEN. They name exactly its three failed checks, but no run has applied them yet.
 
 Timing after the second ECO
 ---------------------------

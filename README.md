@@ -31,7 +31,7 @@ Timing is at the aged slow corner (slow 1.08 V 125 C Liberty with cell delays ti
 | Antennas | none | none | `antenna` |
 | Transition and capacitance | 0.9 ns data, Liberty's capacitance | 57 pins over 0.9 ns (worst 2.65 ns) and 2 SRAM outputs over 64 fF (**miss**) | `electrical` |
 | Static IR drop | at most 3% | 0.18% (2.1 mV) at 58.1 mW | `ir`, `power` |
-| DRC | clean, no waiver | M1.b 9,797 and M1.e 3,578 markers, all at the north SRAMs' top rows, on the database before the ECO (**miss**) | `drc` |
+| DRC | clean, no waiver | M1.b 9,797 and M1.e 3,578 markers, all at the north SRAMs' top rows (**miss**) | `drc` |
 | LVS | clean | 6,005 and 6,330 faults where the same rows' Metal1 rails touch the two SRAM masters (**miss**) | `lvs` |
 | Equivalence | final netlist equal to synthesis and RTL | `equiv` and `rtl` pass, 7,837 registers proved | same |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `mutants` |
@@ -39,7 +39,7 @@ Timing is at the aged slow corner (slow 1.08 V 125 C Liberty with cell delays ti
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on the database before the ECO ended in SIGNOFF FAIL (drc, lvs, slack, electrical). The whole run on the ECO database had passed every check but drc, lvs and electrical while its DRC deck was still running, and every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The whole sign-off run on the ECO database ended in SIGNOFF FAIL with 26 checks passed and drc, lvs and electrical failed. Every miss stands in `signoff/pending` with its figure; the rows were written while that run was going, so no run has applied them yet.
 
 Closed:
 - Specification, interface, design review with both rounds of cases, integration notes, and a bit-exact Python reference model with its tests.
