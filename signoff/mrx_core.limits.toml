@@ -74,3 +74,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_point_cycles"
 max = 64.0
+
+# Outline fixed at RTL freeze: 3:2 at 52% starting utilization, die 2246.40 x 1504.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 3379000
+max = 3380000
