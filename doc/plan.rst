@@ -322,3 +322,17 @@ Size
      - 56,576
 
 The planned size is corrected to this figure. Every unit came out larger than its first estimate, mostly because of the exact 30-bit mixer products, the 40-bit accumulators and the tracker's multiplier.
+
+Mutants that the ports cannot show
+----------------------------------
+
+Each SRAM wrapper's capture register (``rd_data``) is cleared by the clk_smp reset, as the macro's input registers are.
+No port shows that value.
+The sequencer takes a plan or counts word only in the cycle in which the wrapper's ``rd_valid`` is high, and ``rd_valid`` rises at the edge that loads the capture register.
+The tracker uses its correction and history words only after the reads of its point have returned them, which an assertion in ``phase_tracker`` checks.
+The reads in flight and their valid flags are cleared by the same reset, so every word that reaches the datapath was captured after the last reset.
+
+A mutant that removes the clear (for example in ``u_plan_ram``) therefore passes every run of the testbench, and the mutant analysis cannot prove it equivalent within its time limit, so it is left as a survivor.
+We check the clear in the four-state simulation instead.
+Late in each clk_smp reset, ``tests/four_state_tb.sv`` reads every capture register by hierarchical reference and fails unless it is zero.
+Without the clear, ``u_plan_ram.rd_data`` is unknown at the power-up reset and keeps an earlier word through the later ones.

@@ -29,6 +29,12 @@ checks-bad-input:
 	! $(PYTHON) scripts/four_state_check.py --rtl $(CHECKS_BUILD)/bad_rtl \
 	  --build $(CHECKS_BUILD)/four_state_bad > $(CHECKS_BUILD)/four_state_bad.log 2>&1
 	grep -q "FOUR-STATE FAIL .*lo_tune_in is unknown" $(CHECKS_BUILD)/four_state_bad.log
+	rm -rf $(CHECKS_BUILD)/bad_capture_rtl
+	cp -r rtl $(CHECKS_BUILD)/bad_capture_rtl
+	sed -i "/rd_data <= '0;/d" $(CHECKS_BUILD)/bad_capture_rtl/sram_512x64.sv
+	! $(PYTHON) scripts/four_state_check.py --rtl $(CHECKS_BUILD)/bad_capture_rtl \
+	  --build $(CHECKS_BUILD)/four_state_capture_bad > $(CHECKS_BUILD)/four_state_capture_bad.log 2>&1
+	grep -q "FOUR-STATE FAIL .*u_plan_ram.rd_data is unknown" $(CHECKS_BUILD)/four_state_capture_bad.log
 	sed '/ u_plan_ram (/,/);/ s/\.rst_n(smp_rst_n)/.rst_n(rst_smp_n)/' $(ORFS_RESULTS)/1_2_yosys.v > $(CHECKS_BUILD)/raw_reset.v
 	grep -q "rst_n(rst_smp_n)" $(CHECKS_BUILD)/raw_reset.v
 	! $(OPENROAD_PYTHON) scripts/macro_reset_check.py --netlist $(CHECKS_BUILD)/raw_reset.v \

@@ -226,6 +226,10 @@ class Case:
             register = (reply[0] >> 11) & 0x1FF
             self.replies.append((register, reply[1], mask, source))
 
+    def expect_reply(self, register, value, mask=MASK32):
+        """The reply to a read sent with model_words=False, at a moment that the model does not hold."""
+        self.replies.append((register, value & mask, mask, SOURCE_VALUE))
+
     def write_register(self, register, value, model_words=True):
         words = model.packet_reg_write(register, value)
         self.send(words, model_words=model_words)
@@ -1284,6 +1288,23 @@ def case_starts():
             case.smp_reset(20)
             case.wait_idle(30)
             case.write_register(model.REGISTER_LAST_POINT, len(entries) - 1)
+
+    # Until an abort during the first read and divide takes effect, RUN reads 1 and a start is ignored. The words
+    # go out on consecutive host cycles, so the read and the second start reach the core about 12 clk_smp cycles
+    # after the first start, well before entry 0 has been read and divided (about 40).
+    read_words = model.packet_reg_read(model.REGISTER_CONTROL)
+    case.stopped()
+    case.send(run_words + stop_words + read_words + run_words, model_words=False)
+    case.receiver.feed(run_words + stop_words)
+    case.expect_reply(model.REGISTER_CONTROL, model.CONTROL_RUN)
+    case.wait_smp(300)
+    case.read(model.REGISTER_STATUS, mask=0x0000_FFFF)
+    case.read(model.REGISTER_CONTROL)
+    case.wait_replies()
+    case.sync()
+    case.start()
+    base = case.sweep(plain_tones, started=True)
+    case.wait_record(base + len(entries) - 1)
     case.wait_idle(100)
     case.finish()
     return case

@@ -80,6 +80,7 @@ module four_state_tb;
   int   samples;
   int   words_taken;
   int   strobes;
+  int   resets_checked;
 
   task automatic check_output(input string name, input logic value);
     if (value === 1'bx) begin
@@ -110,6 +111,30 @@ module four_state_tb;
   end
 
   always @(posedge lo_strobe) strobes++;
+
+  // SRAM CAPTURE REGISTERS
+  // No port shows their reset value, because a wrapper's data is taken only in the cycle after a capture. They are
+  // read by hierarchical reference late in each clk_smp reset instead.
+  task automatic check_cleared(input string name, input logic [63:0] value);
+    if (value !== 64'h0) begin
+      errors++;
+      if (errors <= 20) begin
+        if (^value === 1'bx) $display("FOUR-STATE FAIL %0.3f ns: %s is unknown in reset", $realtime, name);
+        else $display("FOUR-STATE FAIL %0.3f ns: %s is %h in reset", $realtime, name, value);
+      end
+    end
+  endtask
+
+  task automatic check_capture_registers();
+    check_cleared("u_plan_ram.rd_data", dut.u_plan_ram.rd_data);
+    check_cleared("u_count_ram.rd_data", 64'(dut.u_count_ram.rd_data));
+    check_cleared("u_corr_ram_0.rd_data", dut.u_corr_ram_0.rd_data);
+    check_cleared("u_corr_ram_1.rd_data", dut.u_corr_ram_1.rd_data);
+    check_cleared("u_corr_ram_2.rd_data", dut.u_corr_ram_2.rd_data);
+    check_cleared("u_corr_ram_3.rd_data", dut.u_corr_ram_3.rd_data);
+    check_cleared("u_history_ram.rd_data", 64'(dut.u_history_ram.rd_data));
+    resets_checked++;
+  endtask
 
   // PACKETS
   function automatic logic [31:0] header(input logic [3:0] opcode, input logic [1:0] length, input logic [8:0] address);
@@ -163,6 +188,7 @@ module four_state_tb;
     @(negedge clk_host);
     rst_smp_n = 1'b0;
     wait_smp(30);
+    check_capture_registers();
     rst_smp_n = 1'b1;
   endtask
 
@@ -180,6 +206,7 @@ module four_state_tb;
     samples = 0;
     words_taken = 0;
     strobes = 0;
+    resets_checked = 0;
     rst_smp_n = 1'b1;
     rst_host_n = 1'b1;
     adc_a1 = 14'h0123;
@@ -203,6 +230,7 @@ module four_state_tb;
     wait_smp(10);
     checking = 1'b1;
     wait_smp(20);
+    check_capture_registers();
     rst_smp_n = 1'b1;
     repeat (4) @(posedge clk_host);
     rst_host_n = 1'b1;
@@ -227,14 +255,15 @@ module four_state_tb;
     smp_reset();
     wait_smp(300);
 
-    if (words_taken < 66 || strobes < 4) begin
+    if (words_taken < 66 || strobes < 4 || resets_checked < 3) begin
       errors++;
-      $display("FOUR-STATE FAIL only %0d record words and %0d strobes", words_taken, strobes);
+      $display("FOUR-STATE FAIL only %0d record words, %0d strobes and %0d clk_smp resets", words_taken, strobes,
+               resets_checked);
     end
-    $display("FOUR-STATE %0d samples of every output, %0d record words, %0d strobes, %0.1f us", samples,
-             words_taken, strobes, $realtime / 1000.0);
+    $display("FOUR-STATE %0d samples of every output, %0d record words, %0d strobes, %0d clk_smp resets, %0.1f us",
+             samples, words_taken, strobes, resets_checked, $realtime / 1000.0);
     if (errors == 0) $display("FOUR-STATE PASS");
-    else $display("FOUR-STATE FAIL %0d unknown outputs", errors);
+    else $display("FOUR-STATE FAIL %0d errors", errors);
     $finish;
   end
 
