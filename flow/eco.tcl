@@ -52,7 +52,7 @@ remove_fillers
 set places_before [eco_instances $block]
 set connections_before [eco_connections $block]
 
-# REPAIR
+# REPAIR ON EXTRACTED PARASITICS
 # The test pin nets are released for the electrical repair, as after the tree, and then held low again as the
 # functional SDC holds them. Reading the SDC a second time would replace port delays that have a reference
 # pin, which OpenSTA does not survive.
@@ -63,7 +63,65 @@ global_route -start_incremental
 source [file join [file dirname [info script]] release_test_pins.tcl]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Hold is repaired with 0.1 ns in hand, because the later steps move wires that the extraction does not see
+# again: an SRAM data input lost 0.06 ns of hold to a rerouted neighbour with 0.05 ns of margin.
+set ::env(HOLD_SLACK_MARGIN) 0.1
 repair_timing_helper
+
+# SRAM OUTPUTS
+# The capture logic of a read word can sit a few hundred microns from the macro's pins, which loads the pins
+# over their 64 fF limit. Each output that reaches farther than 40 um gets a buffer just outside the halo in
+# front of its pin.
+set halo [expr {round(22.0 * [$block getDbUnitsPerMicron])}]
+set reach [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [$pin xCenter]
+    set y [$pin yCenter]
+    set far 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set location [[$load getInst] getLocation]
+        set far [expr {max($far, abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y))}]
+      }
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $halo}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    set name [$net getName]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_out_$sram_buffers -net_name sram_out_net_$sram_buffers
+    incr sram_buffers
+  }
+}
+puts "ECO SRAM output buffers: $sram_buffers"
+
+# REPAIR ON ESTIMATES
+# The resizer has no extraction for the nets it makes, and took them as wireless: one buffer then drove loads
+# a millimetre apart. Every net is estimated from placement for a second electrical repair, which sees the new
+# nets too. The estimate reads about half the extracted slew on long nets behind small buffers, so this repair
+# works 40% inside the slew limit. Timing is not repaired again here, because the estimate gives the clock tree
+# the platform's wire model and shows about 900 hold misses that the extraction does not have.
+set ::env(SLEW_MARGIN) 40
+estimate_parasitics -placement
+source [file join [file dirname [info script]] release_test_pins.tcl]
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.

@@ -20,6 +20,8 @@ The route went from 4,183 violations to none in four passes, and one antenna rou
 The ECO script took 40 minutes on a loaded machine, and the stock final report and GDS five more.
 The flow's final report then read setup +0.953 ns and hold +0.035 ns, and a static drop of 1.46% on VDD and 1.42% on VSS.
 
+The figures before the ECO are from the whole sign-off run on the final database of the back end (``signoff_whole.rst``), and those after it from the timing and electrical run on the ECO database.
+
 .. list-table::
    :header-rows: 1
 
@@ -27,11 +29,11 @@ The flow's final report then read setup +0.953 ns and hold +0.035 ns, and a stat
      - Before the ECO
      - After the ECO
    * - Setup, worst over modes and corners
-     - SETUP_BEFORE
-     - SETUP_AFTER
+     - +0.637 ns
+     - +0.657 ns
    * - Hold, worst over modes and corners
      - -0.006 ns (1 endpoint, SRAM data input, fast)
-     - HOLD_AFTER
+     - +0.041 ns
    * - Pins over the slew limit, aged slow
      - 118 (worst 1.72 ns)
      - 57 (worst 2.65 ns)
