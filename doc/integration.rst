@@ -1,16 +1,166 @@
 Integration notes
 =================
 
-``mrx_core`` is delivered as a hardened block with its GDS, LEF, Liberty views, netlist, SPEF and SDC.
-These notes list what the chip around it must provide.
+``mrx_core`` is delivered as a hardened block of 2246.40 by 1504.44 um with its GDS, LEF, Liberty models, netlists, SPEF and SDC.
+These notes list what the chip around it must provide and what it can rely on.
 
-Clocks and resets
------------------
+Every figure below comes from the older layout that the whole sign-off run read, the final database of the ECO stage (``runs/signoff_whole.rst``), and from the views that ``make flow-views`` wrote from that database and ``make views-check`` read back (``runs/handoff_views.rst``).
+The figures must be refreshed from the release run.
+
+Views
+-----
+
+``make flow-views`` writes every view into ``build/backend/handoff``.
+Corners are named as in sign-off: ``slow_1p08V_125C_aged`` (the aged slow corner, maximum RC), ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (minimum RC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mrx_core.gds``
+     - the layout that sign-off reads, with the SRAM cells merged and filler cells in the rows, without metal fill
+   * - ``mrx_core.lef``
+     - outline, signal pins on their edges, ``VDD`` and ``VSS`` on every TopMetal1 and TopMetal2 stripe, obstruction on Metal1 to Metal5 over the whole block
+   * - ``mrx_core_<corner>.lib``
+     - timing model of the functional mode, one for each corner
+   * - ``mrx_core_<corner>_clock.rpt``
+     - clock arrival at the registers, counted from the block's clock pins
+   * - ``mrx_core.v``
+     - final gate netlist without fill cells
+   * - ``mrx_core_pg.v``
+     - the same netlist with the supply connections of every cell, for chip LVS
+   * - ``mrx_core_<corner>.spef``
+     - parasitics of the final layout, one for each corner
+   * - ``mrx_core_func.sdc``, ``mrx_core_shift.sdc``
+     - the constraints of each mode as read on the final layout, written out flat
+   * - ``kit/``
+     - the scripts that build the long-life set-up's aged slow corner, and the Liberty files that they build for the standard cells and both SRAM masters
+
+The flow extracts with the kit's nominal rules.
+As in sign-off, the slow and fast SPEFs are that extraction with its capacitance scaled by 1.12 and 0.88 through their ``*C_UNIT`` line.
+The written SDCs name the register that each port budget counts from (``-reference_pin``), so they hold for this netlist only.
+The committed constraints in ``constraints/`` carry the reasons for every exception.
+The long-life set-up's tighter transition and fanout limits are in both SDCs.
+
+Pins
+----
+
+Each signal pin is a 0.20 by 0.72 um rectangle at the edge, on Metal3 at the west and east edges and on Metal2 at the north and south edges.
+Positions are the pin centres along the edge, measured from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+   * - west
+     - Metal3
+     - ``adc_a1``, ``adc_b1``, ``adc_b2``, ``adc_rm`` (the placer interleaves the buses)
+     - y 602.70 to 901.74
+   * - west
+     - Metal3
+     - ``clk_smp``
+     - y 753.90
+   * - north
+     - Metal2
+     - ``lo_tune_in``, ``lo_tune_lo``, ``lo_ratio_n``, ``lo_ratio_m``, ``lo_strobe``, ``lo_lock``, ``lo_step_ack``
+     - x 1770.72 to 2225.76
+   * - east
+     - Metal3
+     - ``host_rx_data``, ``host_rx_valid``, ``host_rx_ready``
+     - y 502.74 to 635.46
+   * - east
+     - Metal3
+     - ``clk_host``, ``rst_host_n``
+     - y 567.42, 722.82
+   * - east
+     - Metal3
+     - ``host_tx_data``, ``host_tx_valid``, ``host_tx_ready``
+     - y 737.10 to 1001.70
+   * - south
+     - Metal2
+     - ``scan_en``
+     - x 12.96
+   * - south
+     - Metal2
+     - ``rst_smp_n``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - x 274.08 to 288.48
+   * - south
+     - Metal2
+     - ``scan_in[7]``, ``scan_out[7]``
+     - x 1957.92 to 1958.88
+
+``VDD`` and ``VSS`` are pins on every stripe of the block's grid: 2.2 um TopMetal1 stripes running north and south, and 2.2 um TopMetal2 straps running east and west, both at a 75.6 um pitch for each net, with ``VDD`` and ``VSS`` alternating 37.8 um apart.
+Every stripe reaches the block's edges.
+Metal1 to Metal5 are obstructed over the whole block.
+TopMetal1 and TopMetal2 are free between the stripes, so the chip may route across the block there.
+
+Clocks
+------
 
 - ``clk_smp`` (117.5 MHz) enters on the west edge beside the ADC bus, and ``clk_host`` (50 MHz) on the east edge. The two are asynchronous.
-- ``clk_smp`` must run whenever ``rst_smp_n`` is low, because the clk_smp domain enters and leaves reset at its clock edges. The domain is in reset from the eighth ``clk_smp`` edge after ``rst_smp_n`` falls.
-- ``rst_host_n`` acts asynchronously and needs no running clock.
-- Either reset may be applied alone at any time, low for at least three ``clk_host`` cycles (60 ns) so that both halves of each FIFO see it. The effects on the streams are given in ``interface.rst``.
+- The ADC and host budgets count from the mean clock arrival at the block's registers. The chip's registers on these interfaces must therefore be clocked as if the block's clock pin were a sink with that insertion delay. The models carry the range as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the ``_clock.rpt`` files give the mean.
+- The LO budget counts from the ``clk_smp`` edge at the block's pin. The synthesizer's clock must reach the synthesizer 2.0 ns after that edge.
+
+Arrival at the registers, counted from the block's clock pins, without OCV (``mrx_core_<corner>_clock.rpt``, rising edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_smp`` mean (ns)
+     - ``clk_smp`` range (ns)
+     - ``clk_host`` mean (ns)
+     - ``clk_host`` range (ns)
+   * - slow_1p08V_125C_aged
+     - 1.934
+     - 1.637 to 2.140
+     - 1.008
+     - 0.944 to 1.066
+   * - typ_1p20V_25C
+     - 1.169
+     - 0.997 to 1.342
+     - 0.603
+     - 0.562 to 0.636
+   * - fast_1p32V_m40C
+     - 0.820
+     - 0.697 to 0.980
+     - 0.411
+     - 0.389 to 0.431
+
+Sign-off counts from the port instead, through the ``sg13g2_buf_4`` that the SDC puts in front of it, and reads 2.12 ns of insertion and 0.50 ns of skew for ``clk_smp`` at the aged slow corner (the limits are 2.7 ns and 0.6 ns).
+The clock pins take 0.16 to 0.19 pF (``clk_smp``, fast to slow corner) and 0.06 pF (``clk_host``).
+
+Resets
+------
+
+Each domain has its own reset, and either may be applied alone at any time.
+The effects on the streams are given in ``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Chip must provide
+   * - ``rst_smp_n``
+     - synchronous, the clk_smp domain enters reset at the eighth ``clk_smp`` edge after the pin falls
+     - at the eighth ``clk_smp`` edge after the pin rises
+     - ``clk_smp`` running whenever ``rst_smp_n`` is low, and a low pulse of at least three ``clk_host`` cycles (60 ns)
+   * - ``rst_host_n``
+     - asynchronous, needs no running clock
+     - through a two-stage synchronizer on ``clk_host``
+     - a low pulse of at least three ``clk_host`` cycles (60 ns)
+
+- A reset of either domain also resets both halves of each FIFO, through synchronizers in the other clock.
+- ``host_rx_ready`` and ``host_tx_valid`` stay low while either domain is in reset, and for at most five ``clk_host`` cycles plus eight ``clk_smp`` cycles after both have left it. No word moves in that time.
+- A reset of clk_smp stops the sweep and clears the pipeline and registers. The SRAM tables keep their contents.
+- A reset of clk_host leaves the sweep running. Point records made meanwhile are dropped and counted in ``DROPPED``.
+- In test mode (``scan_mode`` high) both resets bypass their synchronizers and reach the flops directly.
 
 LO synthesizer
 --------------
@@ -18,19 +168,149 @@ LO synthesizer
 - The tuning words and the ratio change only at a point's advance, one cycle before ``lo_strobe`` rises, and hold until the next advance.
 - ``lo_strobe`` is high for four ``clk_smp`` cycles. The synthesizer must pass it through a two-flop synchronizer and act once on its rising edge. A strobe whose edge falls on the synthesizer's sampling edge is then taken one cycle late, never lost, and the words are still stable at that time.
 - The synthesizer returns exactly one rising edge of ``lo_step_ack`` for each strobe. An acknowledge that arrives after a point's first dwell cycle marks that point ``STEP_LATE``. It is still counted, so later points are judged correctly.
-- ``lo_lock`` and ``lo_step_ack`` are timed as synchronous inputs against the synthesizer's clock, which reaches the synthesizer 2.0 ns after our clock root (input delay 5.53 ns, output delay 5.53 ns against that clock).
+- ``lo_lock`` and ``lo_step_ack`` are timed as synchronous inputs against the synthesizer's clock, which reaches the synthesizer 2.0 ns after the ``clk_smp`` edge at our pin (input delay 5.53 ns, output delay 5.53 ns against that clock).
 - The block does not wait for either status input. Flags in the records tell the host which points to repeat.
 
 Host stream
 -----------
 
+- Each stream moves at most one 32-bit word per ``clk_host`` cycle, 50 M words/s.
+- A sustained sweep at 64-cycle points produces one 11-word record every 545 ns, 20.2 M words/s or 40% of the record stream. The host must take them at that rate to avoid held advances. A longer dwell lowers the rate in proportion.
+- The packet stream toward the core has no minimum rate. A register read holds the parser until its reply has room in the record FIFO.
 - After any reset notice, the host resends its configuration and restarts the sweep.
 - The host must leave at least one whole packet's time between a packet cut short by its own reset and the next packet, or simply resend. The parser finds the next valid header in any case.
-- A sustained sweep at 64-cycle points produces 11 words every 545 ns. The host must take them at that rate to avoid held advances.
 
-Scan
+Power
+-----
+
+The block takes its supplies only at its TopMetal2 straps (``flow/pdn.tcl``).
+``signoff/mrx_core.toml`` has no ``[power]`` table naming feed points, so sign-off fed each supply over all of its TopMetal2 pin shapes (57 for ``VDD``, 60 for ``VSS``), and these cover every strap over its whole length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the ``workload`` run at 8.51 ns, typical corner
+     - 58.1 mW (clock 25.1 mW)
+   * - Static drop, ``VSS``
+     - 2.12 mV (0.18%)
+   * - Static drop, ``VDD``
+     - 1.50 mV (0.13%)
+   * - Limit
+     - 3% per rail
+
+The figures hold only while the chip holds every TopMetal2 strap at the supply along its length.
+A chip that feeds the straps at their ends alone adds the drop along 2.2 mm of strap, which no run has measured.
+The drops of the two levels add, so the chip's own grid up to the straps has 3% less the block's figure.
+
+Test
 ----
 
-- Eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 are clocked by ``clk_smp`` and chain 7 by ``clk_host``.
-- In shift mode both clocks run at 20 MHz with ``scan_en`` and ``scan_mode`` high. ``scan_mode`` bypasses the reset synchronizers and holds the SRAMs disabled.
+Full scan uses eight chains, traced through the final database: chains 0 to 6 on ``clk_smp`` and chain 7 on ``clk_host``, none crossing a domain, each non-inverting from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``clk_smp``
+     - 1,028 each
+   * - 6
+     - ``clk_smp``
+     - 1,026
+   * - 7
+     - ``clk_host``
+     - 643
+
+- In shift mode both clocks run at 20 MHz (50 ns) with ``scan_en`` and ``scan_mode`` high. The scan ports are budgeted at 10 ns in and out of that period.
+- ``scan_en`` selects the scan input of every flop and opens every clock gate.
+- ``scan_mode`` bypasses the reset synchronizers, so ``rst_smp_n`` and ``rst_host_n`` reach the flops directly as test inputs, and it holds the SRAMs disabled.
 - Both pins are held low in functional mode.
+
+The SRAMs are not covered by scan, and their BIST inputs are tied off inside the block, so the chip cannot run the macros' own test.
+The host packets write every table, but no packet reads one back: a register read returns registers only.
+No direct read-back path therefore exists.
+What remains is indirect.
+A plan entry appears on ``lo_tune_in`` and ``lo_tune_lo``, and the N and M of a counts entry on ``lo_ratio_n`` and ``lo_ratio_m``, when their point runs.
+Settle and dwell show in the spacing of the strobes.
+The correction tables and the history appear only through the magnitudes and phases of the point records, for a known signal on the ADC inputs.
+
+Port timing
+-----------
+
+Worst slack at each group of ports in the functional mode, with the SDC's 5% OCV and uncertainty, over the three corners.
+The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduce the sign-off run's worst setup and hold slack at every mode and corner to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ADC inputs
+     - 3.83 ns in, from the mean arrival
+     - 2.753 (slow)
+     - 0.052 (fast)
+   * - ``lo_lock``, ``lo_step_ack``
+     - valid 7.53 ns after the pin edge at the latest, changing no earlier than 2.0 ns after it
+     - 1.093 (fast)
+     - 0.693 (slow)
+   * - LO outputs
+     - at the port 4.98 ns after the pin edge, less 0.25 ns of uncertainty
+     - 1.813 (slow)
+     - 0.946 (fast)
+   * - Host inputs
+     - 8.0 ns in, from the mean arrival
+     - 6.327 (slow)
+     - 0.053 (fast)
+   * - Host outputs
+     - 8.0 ns out, from the mean arrival
+     - 11.124 (slow)
+     - 0.128 (fast)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 1.702 ns in and out, from the ``clk_smp`` mean arrival
+     - 3.368 (slow)
+     - 0.174 (fast)
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 4.0 ns in and out, from the ``clk_host`` mean arrival
+     - 14.876 (slow)
+     - 0.081 (fast)
+
+The hold slack of the ADC and host inputs is small at the fast corner, so data at those pins must not change before the mean clock arrival.
+
+Timing models
+-------------
+
+Each model holds the functional mode at one corner, written by OpenSTA's ``write_timing_model`` from the final netlist and SPEF. It carries these arcs and pins:
+
+- Setup and hold arcs from every synchronous input to its clock, as single values.
+- Clock-to-output arcs from each clock to every output, as tables over the output load.
+- Setup arcs from ``rst_smp_n`` and ``rst_host_n`` to both clocks, and no hold arcs, as the SDC takes no hold check on them.
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_smp`` and ``clk_host``.
+- ``VDD`` and ``VSS`` as ``pg_pin`` groups at the corner's voltage, and the outline as the cell area.
+
+Every output is driven from a register, so no arc runs from an input to an output.
+``scan_en`` and ``scan_mode`` carry no arcs, because the functional SDC holds them at 0.
+
+Three properties of the models matter at the chip:
+
+- The arcs count from the block's pins. The models were written without the SDC's driving cells, because ``write_timing_model`` adds a driver's delay into every arc, the clock port's into every clock-to-output and check arc. They were written at the pin slews that those drivers give instead.
+- The arcs are nominal. ``write_timing_model`` sets the derates aside while it works, and it gives the late clock-to-output delay for hold as well. Against the flat timing with OCV the models are up to 0.34 ns optimistic at the ports (host input setup at the aged slow corner). Chip timing through the models must therefore keep the margins of the table above, or time the block flat from ``mrx_core.v``, the SPEF and the SDC.
+- The wire of each clock root net counts twice at the chip, once in the chip driver's delay into the model's lumped pin capacitance and once inside the model. This moves the LO ports, which count from the pin edge, by 0.05 ns at the aged slow corner.
+
+Placed in a test top with the block's budgets restated at its pins, the models meet every budget at every corner.
+Their port slack agrees with the flat netlist's nominal slack within 0.008 ns for the ADC, host and scan ports and within 0.052 ns for the LO ports (``runs/handoff_views.rst``).
+
+Known limits
+------------
+
+- The layout is not signed off. DRC and LVS fail where four cell rows cross the north SRAMs, 57 pins exceed the 0.9 ns slew limit, and 384 of 655 clock trunk nets run partly on Metal2 and Metal3 (``signoff/pending``). The views will change with the layout that fixes them.
+- The block carries no metal fill. Its densities are 28.4% (Metal1), 15.8% (Metal2), 19.4% (Metal3), 15.9% (Metal4) and 9.7% (Metal5) against the kit's minimum of 35%, and Activ is at 32.7%. The chip's fill must cover the block with the kit's own filler. The platform's fill rules reach only 22.8% to 31.1% on Metal1 to Metal5.
+- The models carry no OCV and no slew dependence of their checks, as described above.
+- The LEF obstructs Metal1 to Metal5 over the whole block, so the chip cannot route those layers across it.
+- The IR figure assumes every TopMetal2 strap held at the supply along its length.
+- No path reads the SRAM tables back, and their BIST is not reachable from the chip.

@@ -79,18 +79,106 @@ clock-trunks: $(ECO_RESULTS)/6_final.gds
 	$(TRUNK_REPORT) --odb $(ECO_RESULTS)/6_final.odb --report $(ECO_REPORTS)/6_clock_trunks.rpt
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own, because a session with several corners gives the
-# fast view the slow clock-to-output times.
-flow-views: $(ECO_RESULTS)/6_final.gds
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-generate_abstract CORNERS=slow
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-generate_abstract CORNERS=typ
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-generate_abstract CORNERS=fast
-	mkdir -p $(HANDOFF_DIR)
+# Every view comes from the ECO database into one folder. The GDS is the one that sign-off reads, with its
+# filler cells and without metal fill, which the chip adds over the whole die. Each timing model is written in a
+# session of its own, because a session with several corners gives the fast view the slow clock-to-output
+# times. The SDC of each mode is the committed one as read on the final layout, written out flat with every
+# corner loaded.
+VIEWS_WORK = $(BACKEND_BUILD)/views
+VIEWS_OPENROAD = openroad -exit -no_splash -threads 4
+VIEWS_CORNERS = slow_1p08V_125C_aged typ_1p20V_25C fast_1p32V_m40C
+VIEWS_LIBS_slow_1p08V_125C_aged = $(abspath $(AGED_LIBS))
+VIEWS_LIBS_typ_1p20V_25C = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                           $(foreach sram,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+VIEWS_LIBS_fast_1p32V_m40C = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $(foreach sram,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
+# The kit's extraction rules are nominal only. Sign-off takes maximum and minimum RC as the capacitance times
+# 1.12 and 0.88, and the corner SPEFs say the same through their capacitance unit.
+VIEWS_RC_slow_1p08V_125C_aged = 1.12
+VIEWS_RC_typ_1p20V_25C = 1
+VIEWS_RC_fast_1p32V_m40C = 0.88
+VIEWS_ENV = VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_WORK=$(VIEWS_WORK) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+            $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBS_$(corner)="$(VIEWS_LIBS_$(corner))" \
+            VIEWS_SPEF_$(corner)=$(HANDOFF_DIR)/mrx_core_$(corner).spef)
+VIEWS_SOURCES = flow/views.tcl flow/views_sdc.tcl flow/views_abstract.tcl \
+                constraints/mrx_core_func.sdc constraints/mrx_core_shift.sdc kit/age_liberty.py kit/check_aged.py
+LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+flow-views: $(ECO_RESULTS)/6_final.gds kit $(VIEWS_SOURCES)
+	rm -rf $(HANDOFF_DIR) $(VIEWS_WORK)
+	mkdir -p $(HANDOFF_DIR)/kit $(VIEWS_WORK)
+	$(foreach corner,$(VIEWS_CORNERS),sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_RC_$(corner)) PF/' $(ECO_RESULTS)/6_final.spef \
+	  > $(HANDOFF_DIR)/mrx_core_$(corner).spef && grep -Fqx '*C_UNIT $(VIEWS_RC_$(corner)) PF' $(HANDOFF_DIR)/mrx_core_$(corner).spef &&) true
+	$(VIEWS_ENV) VIEWS_MODE_SDC=constraints/mrx_core_func.sdc VIEWS_SDC=$(HANDOFF_DIR)/mrx_core_func.sdc \
+	  VIEWS_SLEWS=$(VIEWS_WORK)/mrx_core_CORNER_slews.sdc $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/sdc_func.log flow/views_sdc.tcl
+	$(VIEWS_ENV) VIEWS_MODE_SDC=constraints/mrx_core_shift.sdc VIEWS_SDC=$(HANDOFF_DIR)/mrx_core_shift.sdc \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/sdc_shift.log flow/views_sdc.tcl
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_ENV) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(VIEWS_LIBS_$(corner))" \
+	  VIEWS_SPEF=$(HANDOFF_DIR)/mrx_core_$(corner).spef VIEWS_SDC=$(HANDOFF_DIR)/mrx_core_func.sdc \
+	  VIEWS_SLEWS=$(VIEWS_WORK)/mrx_core_$(corner)_slews.sdc VIEWS_LIB=$(HANDOFF_DIR)/mrx_core_$(corner).lib \
+	  VIEWS_CLOCK_REPORT=$(HANDOFF_DIR)/mrx_core_$(corner)_clock.rpt \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/model_$(corner).log flow/views.tcl &&) true
+	$(VIEWS_ENV) VIEWS_NETLIST=$(HANDOFF_DIR)/mrx_core.v VIEWS_PG_NETLIST=$(HANDOFF_DIR)/mrx_core_pg.v \
+	  VIEWS_LEF=$(HANDOFF_DIR)/mrx_core.lef $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/abstract.log flow/views_abstract.tcl
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/mrx_core.gds
-	cp $(ECO_RESULTS)/mrx_core.lef $(HANDOFF_DIR)/mrx_core.lef
-	cp $(ECO_RESULTS)/mrx_core_slow.lib $(HANDOFF_DIR)/mrx_core_slow_1p08V_125C_aged.lib
-	cp $(ECO_RESULTS)/mrx_core_typ.lib $(HANDOFF_DIR)/mrx_core_typ_1p20V_25C.lib
-	cp $(ECO_RESULTS)/mrx_core_fast.lib $(HANDOFF_DIR)/mrx_core_fast_1p32V_m40C.lib
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/mrx_core.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/mrx_core.spef
-	cp constraints/mrx_core_func.sdc constraints/mrx_core_shift.sdc $(HANDOFF_DIR)/
+	cp kit/age_liberty.py kit/check_aged.py $(AGED_LIBS) $(HANDOFF_DIR)/kit/
+
+# READ-BACK CHECKS
+# The views are read back as the chip will read them. OpenSTA times the netlist, SPEF and SDC of every mode and
+# corner against the sign-off run of the same database. OpenROAD places the LEF and the models in a test top
+# and times the port budgets through them, against the netlist's nominal timing. KLayout compares the GDS
+# with the LEF and the LEF's pins with the floorplan's edges.
+VIEWS_CHECKS = $(BACKEND_BUILD)/views_check
+VIEWS_SIGNOFF ?= build/signoff/mrx_core/timing
+READBACK_LIBS_slow_1p08V_125C_aged = $(addprefix $(HANDOFF_DIR)/kit/,$(notdir $(AGED_LIBS)))
+READBACK_LIBS_typ_1p20V_25C = $(VIEWS_LIBS_typ_1p20V_25C)
+READBACK_LIBS_fast_1p32V_m40C = $(VIEWS_LIBS_fast_1p32V_m40C)
+
+# One mode and corner at a time: mode, corner, the corner whose SPEF is read, and the report's name.
+define readback_sta
+READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_LIBS="$(READBACK_LIBS_$(2))" READBACK_NETLIST=$(HANDOFF_DIR)/mrx_core.v \
+  READBACK_SPEF=$(HANDOFF_DIR)/mrx_core_$(3).spef READBACK_SDC=$(HANDOFF_DIR)/mrx_core_$(1).sdc \
+  READBACK_SIGNOFF=$(VIEWS_SIGNOFF) READBACK_REPORT=$(VIEWS_CHECKS)/$(4) sta -no_splash -threads 4 -exit scripts/readback_sta.tcl
+endef
+
+# One corner at a time: corner, LEF, model and the report's name.
+define readback_macro
+READBACK_CORNER=$(1) READBACK_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  READBACK_CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef READBACK_LEF=$(2) \
+  READBACK_LIBS=$(firstword $(READBACK_LIBS_$(1))) READBACK_MODEL=$(3) \
+  READBACK_CLOCK_REPORT=$(HANDOFF_DIR)/mrx_core_$(1)_clock.rpt READBACK_FLAT=$(VIEWS_CHECKS)/sta_func_$(1).rpt \
+  READBACK_WORK=$(VIEWS_CHECKS) READBACK_REPORT=$(VIEWS_CHECKS)/$(4) $(VIEWS_OPENROAD) scripts/readback_macro.tcl
+endef
+
+READBACK_GDS = $(KLAYOUT_PYTHON) scripts/readback_gds.py --layer-map $(LAYER_MAP) --floorplan flow/floorplan.py
+
+.PHONY: views-check views-check-bad-input
+
+views-check:
+	rm -rf $(VIEWS_CHECKS)
+	mkdir -p $(VIEWS_CHECKS)
+	$(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),\
+	  $(call readback_sta,$(mode),$(corner),$(corner),sta_$(mode)_$(corner).rpt) &&)) true
+	$(foreach corner,$(VIEWS_CORNERS),\
+	  $(call readback_macro,$(corner),$(HANDOFF_DIR)/mrx_core.lef,$(HANDOFF_DIR)/mrx_core_$(corner).lib,macro_$(corner).rpt) &&) true
+	$(READBACK_GDS) --gds $(HANDOFF_DIR)/mrx_core.gds --lef $(HANDOFF_DIR)/mrx_core.lef
+
+# READ-BACK CHECKS ON BAD INPUT
+# Each check must fail here with the message that names the planted fault: the slow corner timed with the fast
+# corner's SPEF, a model with the strobe output renamed, and a LEF with the strobe pin moved to the west edge.
+# The model case reads the typical port report of views-check.
+views-check-bad-input:
+	rm -rf $(VIEWS_CHECKS)/bad
+	mkdir -p $(VIEWS_CHECKS)/bad
+	! $(call readback_sta,func,slow_1p08V_125C_aged,fast_1p32V_m40C,bad/sta.rpt) > $(VIEWS_CHECKS)/bad/sta.log 2>&1
+	grep -q "READBACK STA FAIL func slow_1p08V_125C_aged: worst slack differs from the sign-off run" $(VIEWS_CHECKS)/bad/sta.log
+	sed 's/pin("lo_strobe")/pin("lo_strobe_late")/' $(HANDOFF_DIR)/mrx_core_typ_1p20V_25C.lib > $(VIEWS_CHECKS)/bad/renamed.lib
+	grep -q 'pin("lo_strobe_late")' $(VIEWS_CHECKS)/bad/renamed.lib
+	! $(call readback_macro,typ_1p20V_25C,$(HANDOFF_DIR)/mrx_core.lef,$(VIEWS_CHECKS)/bad/renamed.lib,bad/macro.rpt) \
+	  > $(VIEWS_CHECKS)/bad/macro.log 2>&1
+	grep -q "READBACK MACRO FAIL typ_1p20V_25C: Liberty port lo_strobe_late is not a LEF pin" $(VIEWS_CHECKS)/bad/macro.log
+	sed '/^  PIN lo_strobe$$/,/^  END lo_strobe$$/ s/RECT .*/RECT  0 700 0.2 700.72 ;/' $(HANDOFF_DIR)/mrx_core.lef \
+	  > $(VIEWS_CHECKS)/bad/moved.lef
+	grep -q "RECT  0 700 0.2 700.72" $(VIEWS_CHECKS)/bad/moved.lef
+	! $(READBACK_GDS) --gds $(HANDOFF_DIR)/mrx_core.gds --lef $(VIEWS_CHECKS)/bad/moved.lef > $(VIEWS_CHECKS)/bad/gds.log 2>&1
+	grep -q "READBACK GDS FAIL: lo_strobe: LEF pin at (0.0, 700.0) is not on the north edge" $(VIEWS_CHECKS)/bad/gds.log
