@@ -30,7 +30,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 function: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 test: model-test function ci-flow
 

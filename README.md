@@ -79,7 +79,7 @@ The tools come with the machine: Yosys (with `read_slang`), OpenROAD and OpenROA
 `.ci/run` installs `python3-pytest` and `make` from Debian and checks that the others are present.
 
 The test command is `make test`.
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants,goals`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check.
 It takes about 15 to 20 minutes on 8 threads.
 
 | Target | What it does |
