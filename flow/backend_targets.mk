@@ -49,17 +49,29 @@ flow-final: $(BACKEND_RESULTS)/6_final.gds
 
 # ECO
 # The ECO runs on the final database and writes its result as the fill stage of its own variant, from which
-# the stock final report and GDS steps are run. Its database is the one that sign-off reads.
+# the stock final report and GDS steps are run. It runs twice: the second round repairs, on the extraction of
+# the first, what the first round's estimates missed and what its late repairs took from hold. The database of
+# the second round is the one that sign-off reads.
 ECO_SOURCES = flow/eco.tcl flow/release_test_pins.tcl flow/stage_timing.tcl flow/global_route_setup.tcl
+ECO_FIRST_VARIANT ?= eco_first
+ECO_FIRST_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(ECO_FIRST_VARIANT)
 
-$(ECO_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.gds $(ECO_SOURCES)
-	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_*
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_DB=$(BACKEND_RESULTS)/6_final.odb ECO_SPEF=$(BACKEND_RESULTS)/6_final.spef
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+# One round: variant, and the folder of the database that it starts from.
+define eco_round
+	mkdir -p $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)
+	rm -f $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_*
+	$(BACKEND_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef
+	cp $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_1_fill.sdc $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_final.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-6_report
+	$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-gds
+endef
+
+$(ECO_FIRST_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.gds $(ECO_SOURCES)
+	$(call eco_round,$(ECO_FIRST_VARIANT),$(BACKEND_RESULTS))
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_FIRST_RESULTS)/6_final.gds $(ECO_SOURCES)
+	$(call eco_round,$(ECO_VARIANT),$(ECO_FIRST_RESULTS))
 
 flow-eco: $(ECO_RESULTS)/6_final.gds
 

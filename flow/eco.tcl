@@ -71,7 +71,7 @@ repair_timing_helper
 # SRAM OUTPUTS
 # The capture logic of a read word can sit a few hundred microns from the macro's pins, which loads the pins
 # over their 64 fF limit. Each output that reaches farther than 40 um gets a buffer just outside the halo in
-# front of its pin.
+# front of its pin, unless an earlier round gave it one.
 set halo [expr {round(22.0 * [$block getDbUnitsPerMicron])}]
 set reach [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
 set sram_buffers 0
@@ -83,6 +83,15 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 1 && [string match *sram_out_* [[[lindex $loads 0] getInst] getName]]} {
       continue
     }
     set pin [$iterm getBBox]

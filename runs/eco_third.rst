@@ -84,8 +84,46 @@ Two misses are left.
 Lowering pass 3's limit to 0.45 ns would flag 3,299 pins on the estimate, so the next version uses a margin of 40% (1,121 pins flagged) and repairs hold with 0.1 ns in hand in pass 1.
 That version is the one of ``make signoff`` from the clean checkout (``signoff_clean.rst``).
 
+Second round
+------------
+
+The clean-checkout layout (``signoff_clean.rst``) came out of that version with 22 slew pins on five long nets and +0.004 ns of hold, which the second pass had taken from the 0.1 ns that the first pass left.
+The script was then run a second time by hand on that ECO database and its extraction, four threads, in a folder of its own, followed by the stock final report and GDS and ``signoff run --only electrical,slack``.
+
+::
+
+   [INFO RSZ-0034] Found 7 slew violations.
+   [INFO RSZ-0039] Resized 4 instances.
+   [INFO RSZ-0032] Inserted 36 hold buffers.
+   ECO SRAM output buffers: 39
+   [INFO RSZ-0034] Found 7 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 7 nets.
+   ECO cells added or changed: 80, nets rerouted: 2232
+
+The route went from 3,287 violations to none in three passes, with no antenna violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - One round (``signoff_clean.rst``)
+     - Second round
+   * - Pins over the slew limit, aged slow
+     - 22 (worst 1.061 ns)
+     - 11 (worst 1.061 ns)
+   * - Setup, worst
+     - +0.548 ns
+     - +0.549 ns
+   * - Hold, worst
+     - +0.004 ns
+     - +0.085 ns
+
+The 11 pins left are on three nets, two of them driven directly by a register's Q (``u_parser/count_wr_data[16]``, 656 um to both ``u_corr_ram_0`` and ``u_corr_ram_3``, and ``u_tracker/capture_gain[5]``), which the repair neither resized nor buffered.
+The 39 SRAM output buffers of this round sat in front of pins that the first round had buffered already, because the legalized first buffers stood more than 40 um from their pins. The script now skips an output whose only load is such a buffer.
+``make flow-eco`` now runs the ECO twice in this way, the second round in the variant that sign-off reads. That two-round flow has not yet been run by ``make signoff`` from a clean checkout.
+
 Not done
 --------
 
-- A repair on the extraction after the route, which would catch what the estimate misses, needs a second ECO round and was not run.
-- The full sign-off of this database was not run, only electrical and slack.
+- The full sign-off of the hand-run databases was not run, only electrical and slack.
+- A buffer at the output of a register that drives a long net, as at the SRAM outputs, has not been tried.
