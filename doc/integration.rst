@@ -4,7 +4,7 @@ Integration notes
 ``mrx_core`` is delivered as a hardened block of 2246.40 by 1504.44 um with its GDS, LEF, Liberty models, netlists, SPEF and SDC.
 These notes list what the chip around it must provide and what it can rely on.
 
-Every figure below comes from the older layout that the whole sign-off run read, the final database of the ECO stage (``runs/signoff_whole.rst``), and from the views that ``make flow-views`` wrote from that database and ``make views-check`` read back (``runs/handoff_views.rst``).
+Every figure below comes from the layout of ``runs/signoff_whole.rst``, which predates the clean-checkout layout of ``runs/signoff_clean.rst``, and from the views that ``make flow-views`` wrote from that database and ``make views-check`` read back (``runs/handoff_views.rst``). The views of the clean-checkout layout passed the same read-back, and their worst slack in each mode and corner is listed in ``runs/handoff_views.rst``; the tables below have not yet been redone from them.
 The figures must be refreshed from the release run.
 
 Views
@@ -308,7 +308,7 @@ Their port slack agrees with the flat netlist's nominal slack within 0.008 ns fo
 Known limits
 ------------
 
-- The layout is not signed off. DRC and LVS fail where four cell rows cross the north SRAMs, 57 pins exceed the 0.9 ns slew limit, and 384 of 655 clock trunk nets run partly on Metal2 and Metal3 (``signoff/pending``). The views will change with the layout that fixes them.
+- The layout is not signed off. On the clean-checkout layout, 22 pins exceed the 0.9 ns slew limit and 381 of 656 clock trunk nets run partly on Metal2 and Metal3 (``signoff/pending``). The views will change with the layout that fixes them.
 - The block carries no metal fill. Its densities are 28.4% (Metal1), 15.8% (Metal2), 19.4% (Metal3), 15.9% (Metal4) and 9.7% (Metal5) against the kit's minimum of 35%, and Activ is at 32.7%. The chip's fill must cover the block with the kit's own filler. The platform's fill rules reach only 22.8% to 31.1% on Metal1 to Metal5.
 - The models carry no OCV and no slew dependence of their checks, as described above.
 - The LEF obstructs Metal1 to Metal5 over the whole block, so the chip cannot route those layers across it.

@@ -208,3 +208,36 @@ Not checked
 - The models were read only by OpenROAD and OpenSTA, and only the worst slack of each port group was compared, not each pin.
 - The corner SPEFs were judged only through timing, not against sign-off's own extraction net by net.
 - The targets were run from their ``make -n`` transcript in a copy, not by ``make`` in the repository.
+
+Views of the clean-checkout layout
+----------------------------------
+
+``make flow-views``, ``make views-check`` and ``make views-check-bad-input`` were then run by ``make`` in the clean checkout of ``signoff_clean.rst``, on the ECO database that its sign-off read, and all three passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, views (ns)
+     - Hold, views (ns)
+   * - func, aged slow
+     - +0.5483
+     - +0.1882
+   * - func, typical
+     - +1.2187
+     - +0.0405
+   * - func, fast
+     - +1.0914
+     - +0.0040
+   * - shift, aged slow
+     - +1.2924
+     - +0.2970
+   * - shift, typical
+     - +2.5279
+     - +0.1589
+   * - shift, fast
+     - +3.0832
+     - +0.0806
+
+Each equals sign-off's figure within 0.0003 ns.
+The models passed the test top at all three corners, and the GDS check read ``223 signal pins on their edges and labelled in the GDS, VDD and VSS on TopMetal1 and TopMetal2 over drawn metal, no metal fill``.

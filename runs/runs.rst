@@ -119,6 +119,42 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; DRC and LVS fail on rows across the north SRAMs
      - 1,124,017 (cells)
      - ``eco_second.rst``, ``signoff_whole.rst``
+   * - third ECO, new nets repaired on estimates, SRAM outputs buffered (hand run)
+     - final database
+     - +0.639 (sign-off)
+     - 0
+     - -0.011 (sign-off, 1 endpoint)
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - not measured
+     - ``eco_third.rst``
+   * - trunk nets alone on Metal4 and Metal5, from the second ECO
+     - detailed route of the trunks, ended in the fourth pass
+     - not measured
+     - not measured
+     - not measured
+     - not routed again
+     - 486 router violations
+     - not measured
+     - ``clock_trunks_attempt1.rst``, ``clock_trunks_attempt2.rst``
+   * - ``make signoff`` from a clean checkout, one ECO round
+     - whole sign-off and own checks
+     - +0.548 (sign-off)
+     - 0
+     - +0.004 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1,139,500 (cells)
+     - ``signoff_clean.rst``
+   * - second ECO round on that layout (hand run)
+     - final database, electrical and slack only
+     - +0.549 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - not measured
+     - ``eco_third.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).
