@@ -63,6 +63,47 @@ global_route -start_incremental
 source [file join [file dirname [info script]] release_test_pins.tcl]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# WEAK DRIVERS ON LONG ROUTES
+# The resizer plans its repairs on placement estimates, and a route that detours round the macros can be twice
+# as long: a scan flop drove 146 fF at 0.95 ns on the extraction and was left alone. Every register or small
+# cell whose net still reads over 80% of the slew limit on the extraction gets a buf_8 beside it. The limit is
+# lowered for the query only.
+set_max_transition 0.72 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition 0.9 [current_design]
+set weak_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  regexp {^\s*(\S+)} $line -> name
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && ![$master isBlock] && [$master getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
+      dict set weak_nets [$net getName] [$iterm getInst]
+    }
+  }
+}
+set weak_buffers 0
+dict for {name inst} $weak_nets {
+  set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location $location \
+    -buffer_name weak_drive_$weak_buffers -net_name weak_drive_net_$weak_buffers
+  incr weak_buffers
+}
+puts "ECO weak drivers buffered: $weak_buffers"
+
 # Hold is repaired with 0.1 ns in hand, because the later steps move wires that the extraction does not see
 # again: an SRAM data input lost 0.06 ns of hold to a rerouted neighbour with 0.05 ns of margin.
 set ::env(HOLD_SLACK_MARGIN) 0.1
