@@ -155,6 +155,51 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; DRC and LVS not run
      - not measured
      - ``eco_third.rst``
+   * - ``make signoff`` from a clean checkout of 753d196, two ECO rounds
+     - whole sign-off and own checks
+     - +0.551 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1,140,200 (cells)
+     - ``signoff_clean2.rst``
+   * - trunks routed before the signal nets (hand run on that build's global route)
+     - detailed route with antenna rounds
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations; trunk report 207 of 656 nets
+     - not measured
+     - ``clock_trunks_attempt3.rst``
+   * - trunks held as special nets during the signal route (hand run)
+     - detailed route, then a repair route of the released trunks
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 with the trunks held; 1,212 in the repair route's first pass
+     - not measured
+     - ``clock_trunks_attempt3.rst``
+   * - ECO with a 400 um wire length bound, first round (hand run)
+     - ECO final database, electrical only
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations; 128 slew and 8 capacitance pins over
+     - not measured
+     - ``eco_fourth.rst``
+   * - ECO second round with weak-driver buffers (hand run)
+     - ECO final database, electrical and slack only
+     - +0.550 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0 router violations; no electrical miss
+     - not measured
+     - ``eco_fourth.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).
