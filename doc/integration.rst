@@ -4,8 +4,7 @@ Integration notes
 ``mrx_core`` is delivered as a hardened block of 2246.40 by 1504.44 um with its GDS, LEF, Liberty models, netlists, SPEF and SDC.
 These notes list what the chip around it must provide and what it can rely on.
 
-Every figure below comes from the layout of ``runs/signoff_whole.rst``, which predates the clean-checkout layout of ``runs/signoff_clean.rst``, and from the views that ``make flow-views`` wrote from that database and ``make views-check`` read back (``runs/handoff_views.rst``). The views of the clean-checkout layout passed the same read-back, and their worst slack in each mode and corner is listed in ``runs/handoff_views.rst``; the tables below have not yet been redone from them.
-The figures must be refreshed from the release run.
+Every figure below comes from the release layout (``runs/release_1_0.rst``) and from the views that ``make flow-views`` wrote from its database and ``make views-check`` read back.
 
 Views
 -----
@@ -116,22 +115,22 @@ Arrival at the registers, counted from the block's clock pins, without OCV (``mr
      - ``clk_host`` mean (ns)
      - ``clk_host`` range (ns)
    * - slow_1p08V_125C_aged
-     - 1.934
-     - 1.637 to 2.140
-     - 1.008
-     - 0.944 to 1.066
+     - 1.946
+     - 1.635 to 2.196
+     - 1.011
+     - 0.947 to 1.057
    * - typ_1p20V_25C
-     - 1.169
-     - 0.997 to 1.342
-     - 0.603
-     - 0.562 to 0.636
+     - 1.177
+     - 0.998 to 1.368
+     - 0.606
+     - 0.564 to 0.634
    * - fast_1p32V_m40C
-     - 0.820
-     - 0.697 to 0.980
-     - 0.411
-     - 0.389 to 0.431
+     - 0.826
+     - 0.699 to 0.987
+     - 0.414
+     - 0.391 to 0.439
 
-Sign-off counts from the port instead, through the ``sg13g2_buf_4`` that the SDC puts in front of it, and reads 2.12 ns of insertion and 0.50 ns of skew for ``clk_smp`` at the aged slow corner (the limits are 2.7 ns and 0.6 ns).
+Sign-off counts from the port instead, through the ``sg13g2_buf_4`` that the SDC puts in front of it, and reads 2.13 ns of insertion and 0.56 ns of skew for ``clk_smp`` at the aged slow corner (the limits are 2.7 ns and 0.6 ns).
 The clock pins take 0.16 to 0.19 pF (``clk_smp``, fast to slow corner) and 0.06 pF (``clk_host``).
 
 Resets
@@ -192,11 +191,11 @@ The block takes its supplies only at its TopMetal2 straps (``flow/pdn.tcl``).
    * - Figure
      - Value
    * - Power on the ``workload`` run at 8.51 ns, typical corner
-     - 58.1 mW (clock 25.1 mW)
+     - 58.1 mW (clock 24.9 mW)
    * - Static drop, ``VSS``
-     - 2.12 mV (0.18%)
+     - 2.00 mV (0.17%)
    * - Static drop, ``VDD``
-     - 1.50 mV (0.13%)
+     - 1.53 mV (0.13%)
    * - Limit
      - 3% per rail
 
@@ -242,7 +241,7 @@ Port timing
 -----------
 
 Worst slack at each group of ports in the functional mode, with the SDC's 5% OCV and uncertainty, over the three corners.
-The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduce the sign-off run's worst setup and hold slack at every mode and corner to 0.1 ps.
+The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduce the sign-off run's worst setup and hold slack at every mode and corner within 0.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -253,32 +252,32 @@ The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduc
      - Hold slack (ns)
    * - ADC inputs
      - 3.83 ns in, from the mean arrival
-     - 2.753 (slow)
-     - 0.052 (fast)
+     - 2.092 (slow)
+     - 0.104 (fast)
    * - ``lo_lock``, ``lo_step_ack``
      - valid 7.53 ns after the pin edge at the latest, changing no earlier than 2.0 ns after it
-     - 1.093 (fast)
-     - 0.693 (slow)
+     - 1.092 (fast)
+     - 0.695 (slow)
    * - LO outputs
      - at the port 4.98 ns after the pin edge, less 0.25 ns of uncertainty
-     - 1.813 (slow)
+     - 1.847 (slow)
      - 0.946 (fast)
    * - Host inputs
      - 8.0 ns in, from the mean arrival
-     - 6.327 (slow)
-     - 0.053 (fast)
+     - 6.488 (slow)
+     - 0.095 (fast)
    * - Host outputs
      - 8.0 ns out, from the mean arrival
-     - 11.124 (slow)
-     - 0.128 (fast)
+     - 11.102 (slow)
+     - 0.131 (fast)
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - 1.702 ns in and out, from the ``clk_smp`` mean arrival
-     - 3.368 (slow)
-     - 0.174 (fast)
+     - 3.529 (slow)
+     - 0.186 (fast)
    * - ``scan_in[7]``, ``scan_out[7]``
      - 4.0 ns in and out, from the ``clk_host`` mean arrival
-     - 14.876 (slow)
-     - 0.081 (fast)
+     - 14.337 (slow)
+     - 0.195 (fast)
 
 The hold slack of the ADC and host inputs is small at the fast corner, so data at those pins must not change before the mean clock arrival.
 
@@ -303,13 +302,61 @@ Three properties of the models matter at the chip:
 - The wire of each clock root net counts twice at the chip, once in the chip driver's delay into the model's lumped pin capacitance and once inside the model. This moves the LO ports, which count from the pin edge, by 0.05 ns at the aged slow corner.
 
 Placed in a test top with the block's budgets restated at its pins, the models meet every budget at every corner.
-Their port slack agrees with the flat netlist's nominal slack within 0.008 ns for the ADC, host and scan ports and within 0.052 ns for the LO ports (``runs/handoff_views.rst``).
+Their port slack agrees with the flat netlist's nominal slack within 0.006 ns for the host and scan ports, 0.029 ns for the ADC ports and 0.053 ns for the LO ports (``runs/release_1_0.rst``).
+
+Kit set-up
+----------
+
+The long-life set-up is built from the installed kit at build time (``make kit``, into ``build/kit``), and ``make flow-views`` delivers its scripts and results in ``kit/``.
+It tightens the kit's views and never loosens them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What changes
+     - Where
+   * - Aging derate of 8%
+     - every ``cell_rise`` and ``cell_fall`` table of the slow 1.08 V 125 C Liberty is multiplied by 1.08: 511 tables in the 84 standard cells and two in each SRAM master; transition, constraint and power tables stay as they are, and the library is renamed to ``*_slow_1p08V_125C_aged``
+     - ``kit/age_liberty.py``, checked by ``kit/check_aged.py`` against the stock view
+   * - Transition and fanout limits
+     - 0.9 ns on data and 0.45 ns on clock nets, against the kit's 2.507 ns default (standard cells) and 1.0 ns (SRAMs), and fanout 16, in both SDCs; no kit file changes
+     - ``constraints/mrx_core_func.sdc``, ``constraints/mrx_core_shift.sdc``
+   * - Clock trunk rule
+     - a non-default rule of 0.40 um width and 0.42 um spacing on Metal4 and Metal5, assigned to every clock net above the final buffer level, with those two layers as the global router's clock layers; no kit file changes
+     - ``flow/clock_ndr.tcl``, ``flow/global_route_setup.tcl``
+
+A new kit release is taken up by ``make kit``, which rebuilds the aged views from the stock ones, and then by ``make signoff``.
+The fast and typical corners use the kit's views unchanged.
+
+Clock-trunk report
+------------------
+
+``make clock-trunks`` writes the per-net report of the final layout to ``build/backend/reports/ihp-sg13g2/mrx_core/eco/6_clock_trunks.rpt``: every trunk net with its rule, its wire length on each layer, its narrowest width on each layer and its pin-access pieces, and one line for each piece of Metal2 or Metal3 wire that lies more than 2 um from a pin of the net.
+On the release layout:
+
+::
+
+   Clock trunk nets of build/backend/results/ihp-sg13g2/mrx_core/eco/6_final.odb
+   656 trunk nets and 1575 leaf nets below clock ports clk_smp clk_host
+
+   net                                              rule         wire length by layer (um)                narrowest (um)               access
+   clk_host                                         clock_trunk  Metal3:6.7 Metal4:179.3 Metal5:102.7     Metal3:0.20 Metal4:0.40 Metal5:0.40 1
+   clk_smp                                          clock_trunk  Metal3:3.8 Metal4:77.3 Metal5:1412.2     Metal3:0.20 Metal4:0.40 Metal5:0.40 2
+   clk_smp_regs                                     clock_trunk  Metal2:1.1 Metal3:4.3                    Metal2:0.20 Metal3:0.20      1
+   ...
+   FAIL clkfanout_net_19: wire on Metal2 2.10 um at (1444.22, 727.76)
+   FAIL clkfanout_net_19: wire on Metal2 5.46 um at (1444.22, 729.86)
+   FAIL clkfanout_net_19: wire on Metal3 3.84 um at (1319.90, 712.64)
+
+The rule is missed, so the trunks do not all meet the hand-off requirement (``signoff/pending``).
+No trunk wire on Metal4 or Metal5 is narrower than 0.40 um.
 
 Known limits
 ------------
 
-- The layout is not signed off. On the clean-checkout layout, 22 pins exceed the 0.9 ns slew limit and 381 of 656 clock trunk nets run partly on Metal2 and Metal3 (``signoff/pending``). The views will change with the layout that fixes them.
-- The block carries no metal fill. Its densities are 28.4% (Metal1), 15.8% (Metal2), 19.4% (Metal3), 15.9% (Metal4) and 9.7% (Metal5) against the kit's minimum of 35%, and Activ is at 32.7%. The chip's fill must cover the block with the kit's own filler. The platform's fill rules reach only 22.8% to 31.1% on Metal1 to Metal5.
+- The block is not signed off. Sign-off passes, but 376 of 656 clock trunk nets run partly on Metal2 and Metal3 beyond their pin access, so the hand-off's trunk rule is missed (``signoff/pending`` and the clock-trunk report above).
+- The block carries no metal fill. Its densities were 28.4% (Metal1), 15.8% (Metal2), 19.4% (Metal3), 15.9% (Metal4) and 9.7% (Metal5) against the kit's minimum of 35%, and Activ 32.7%, on the layout of ``runs/handoff_views.rst``; they were not measured again on the release layout, whose routing differs only in its ECO nets. The chip's fill must cover the block with the kit's own filler. The platform's fill rules reach only 22.8% to 31.1% on Metal1 to Metal5.
 - The models carry no OCV and no slew dependence of their checks, as described above.
 - The LEF obstructs Metal1 to Metal5 over the whole block, so the chip cannot route those layers across it.
 - The IR figure assumes every TopMetal2 strap held at the supply along its length.

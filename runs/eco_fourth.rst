@@ -86,4 +86,4 @@ The incremental route went from 3,356 violations to none, and the final report a
      - +0.085 ns
 
 The only failing item is the pending row, which the change makes stale, so the row was removed.
-The hand run used four threads and started from the first round of the old script, so ``make signoff`` from a clean checkout, in which both rounds run the new script on eight threads, gives a layout of its own (``signoff_release.rst``).
+The hand run used four threads and started from the first round of the old script, so ``make signoff`` from a clean checkout, in which both rounds run the new script on eight threads, gives a layout of its own (``release_1_0.rst``).

@@ -200,6 +200,15 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; no electrical miss
      - not measured
      - ``eco_fourth.rst``
+   * - release 1.0: ``make signoff`` from a clean checkout of 43d3d8c
+     - whole sign-off (SIGNOFF PASS), own checks and views
+     - +0.572 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1,140,695 (cells)
+     - ``release_1_0.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).

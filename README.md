@@ -12,23 +12,22 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets, registers
 ## Targets and results
 
 The RTL is frozen at commit 2163dc7 and the outline is fixed (`runs/rtl_freeze.rst`).
-The figures below come from the first `make signoff` from a clean checkout, on eight threads in an empty build folder (`runs/signoff_clean.rst`): every stage is that of commit 3a5c05c, and the ECO ran once.
-Since then `make flow-eco` runs the ECO a second time, on the first round's extraction. That second round was run by hand on the same layout and judged by `signoff run --only electrical,slack` (`runs/eco_third.rst`), so its two figures are given beside the first where they differ. It has not been through a whole sign-off.
+Release 1.0 is the layout that `make signoff` built from a clean checkout of commit 43d3d8c, on eight threads in an empty build folder (`runs/release_1_0.rst`). Every figure below comes from that run and from the views built from its database. Later commits change only records and documents.
 Timing is at the aged slow corner (slow 1.08 V 125 C Liberty with cell delays times 1.08, maximum RC, 5% OCV, 250 ps uncertainty) for setup and at the fast corner for hold, in both modes, with sign-off's own extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 117.5 MHz (8.51 ns) at the aged slow corner | setup met in both modes at all corners, worst +0.548 ns (func, aged slow) | `slack` |
-| Hold | no violation at any corner | worst +0.004 ns (func, fast, SRAM data input); +0.085 ns after the second ECO round | `slack` |
+| Clock | 117.5 MHz (8.51 ns) at the aged slow corner | setup met in both modes at all corners, worst +0.572 ns (func, aged slow) | `slack` |
+| Hold | no violation at any corner | worst +0.092 ns (fast corner) | `slack` |
 | Point rate | one point every 64 cycles (1.84 M points/s) | `bench_point_cycles` = 64, every strobe interval 64 | bench run `workload` |
-| Size | about 31,000 cells (first estimate); locked limit 62,000 | 56,569 synthesized, 53,629 logic cells; 68,746 after the ECO, without fill | `size`, ECO log |
-| Outline | 3:2 at 52% starting utilization, fixed at RTL freeze | 2246.40 x 1504.44 um die (`die_area_um2` goal met), 52.1% at the floorplan, 62.1% final | `goals`, `runs/rtl_freeze.rst` |
-| Port budgets and port registers | ADC 3.83 ns, LO 5.53 ns against the synthesizer's clock, host 8.0 ns; port registers within 0.5 ns of the mean | `sdc` 23 of 23, `clocks` 16 of 16, port-register skew 0.27 ns | `sdc`, `clocks` |
-| Clock insertion and skew | at most 2.7 ns and 0.6 ns, SRAM clock pins as sinks | 2.32 ns and 0.555 ns; LO registers 0.035 to 0.057 ns before the mean | `make clock-report` |
-| Clock trunks | every net above the final buffer level on Metal4 or Metal5 at 0.40 um | 381 of 656 trunk nets have Metal2 or Metal3 runs beyond pin access, longest 43.3 um (**miss**) | `make clock-trunks` |
+| Size | about 31,000 cells (first estimate); locked limit 62,000 | 56,569 synthesized, 53,629 logic cells; 68,821 placed cells after the ECO (sign-off's count) | `size`, `placement` |
+| Outline | 3:2 at 52% starting utilization, fixed at RTL freeze | 2246.40 x 1504.44 um die (`die_area_um2` goal met), 52.1% at the floorplan | `goals`, `runs/rtl_freeze.rst` |
+| Port budgets and port registers | ADC 3.83 ns, LO 5.53 ns against the synthesizer's clock, host 8.0 ns; port registers within 0.5 ns of the mean | `sdc` 23 of 23, `clocks` 16 of 16, port-register skew 0.31 ns | `sdc`, `clocks` |
+| Clock insertion and skew | at most 2.7 ns and 0.6 ns, SRAM clock pins as sinks | 2.31 ns and 0.547 ns; LO registers 0.035 to 0.057 ns before the mean | `make clock-report` |
+| Clock trunks | every net above the final buffer level on Metal4 or Metal5 at 0.40 um | 376 of 656 trunk nets have Metal2 or Metal3 runs beyond pin access (longest 33.1 um), 5 have no wire beyond the pin reach (**miss**) | `make clock-trunks` |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 3.22 m of wire, no open or short | `routing` |
 | Antennas | none | none | `antenna` |
-| Transition | 0.9 ns on data | 22 pins over 0.9 ns on five long nets, worst 1.061 ns (**miss**); 11 pins after the second ECO round | `electrical` |
+| Transition | 0.9 ns on data, 0.45 ns on clock | none over at any corner in either mode | `electrical` |
 | Capacitance | Liberty's limits, 64 fF at the SRAM outputs | none over | `electrical` |
 | Static IR drop | at most 3% | 0.17% on VSS and 0.13% on VDD at 58.1 mW | `ir`, `power` |
 | DRC | clean, no waiver | clean (862 rules; density not run by sign-off) | `drc` |
@@ -39,29 +38,26 @@ Timing is at the aged slow corner (slow 1.08 V 125 C Liberty with cell delays ti
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run from the clean checkout ended in SIGNOFF FAIL: 27 checks passed, `electrical` was open under its `signoff/pending` row (22 slew pins), and `record` failed because `runs/signoff.csv` still held the earlier layout's figures, which a recording run of the measuring checks has since replaced. The own clock-trunk report fails. `signoff/pending` lists the two misses with their figures.
+The design is **not signed off**. The whole sign-off that `make signoff` ran from a clean checkout of 43d3d8c gave **SIGNOFF PASS** (29 checks passed, none open). The project's own clock-trunk report fails, so the hand-off's rule that every clock trunk lies on Metal4 or Metal5 is missed. It has had three different attempts and stays in `signoff/pending` with its figure. The other own checks pass.
 
 Closed:
 - Specification, interface, design review with both rounds of cases, integration notes, and a bit-exact Python reference model with its tests.
 - All RTL at full size with `ITERATIONS` = 12, frozen, with the outline fixed from its synthesis.
-- The self-checking testbench of twelve runs, written from the specification. In CI: lock, design, bench, coverage (98.8% of lines, 97.4% of branches) and mutants.
-- Scan in eight chains stitched by placement, the clock tree with the trunk rule, global and detailed routing on Metal1 to Metal5, antenna repair, fill cells, GDS and a scripted ECO stage, all from `make`, with `make signoff` run end to end from a clean checkout.
+- The self-checking testbench of twelve runs, written from the specification. In CI: lock, design, bench, coverage and mutants.
+- Scan in eight chains stitched by placement, the clock tree with the trunk rule, global and detailed routing on Metal1 to Metal5, antenna repair, fill cells, GDS and a scripted ECO stage in two rounds, all from `make`, with `make signoff` run end to end from a clean checkout.
 - DRC and LVS clean: every cell row is split around every macro (`flow/cut_macro_rows.tcl`).
-- Capacitance: every SRAM output that reaches over 40 um gets a buffer at its pin in the ECO.
-- The `scan_mode` tree: the ECO's second electrical repair works on placement estimates with the test pins released, so the buffers that its first repair makes are judged with their wires (`runs/eco_third.rst`).
+- Slew and capacitance: every SRAM output that reaches over 40 um gets a buffer at its pin, the test pin trees are repaired with their wires, and every register or small cell whose net still reads over 80% of the slew limit on the extraction gets a buf_8 beside it (`runs/eco_third.rst`, `runs/eco_fourth.rst`).
 - Setup and hold met in both modes at all three corners.
 - The sweep-end mutant is caught by an abort during the first read of a sweep. The SRAM capture registers' reset, which no port can show, is checked in the four-state run (`doc/plan.rst`, last section).
-- The hand-off views (`make flow-views`) of this layout, read back by OpenSTA, OpenROAD and KLayout (`make views-check`, `runs/handoff_views.rst`).
-- The project's own checks, run on the final layout (below) and each seen to fail on a bad input.
+- The hand-off views of the release layout (`make flow-views`), read back by OpenSTA, OpenROAD and KLayout (`make views-check`, `runs/release_1_0.rst`).
+- The project's own checks, run on the release layout (below) and each seen to fail on a bad input.
 
 Open:
-- Slew: 22 pins over 0.9 ns on five nets of 640 to 1,170 um, driven by a register or a small buffer, which the estimate of the ECO's second pass reads at about half the extracted slew. The second ECO round leaves 11 pins on three nets, two of them driven straight from a register's Q.
-- Hold at the fast corner is +0.004 ns after one ECO round, and +0.085 ns after the second.
-- The clock-trunk report: the detailed router lays 381 of 656 trunk nets partly on Metal2 and Metal3, because it takes its layer range from the block and treats the global router's Metal4 and Metal5 guides as soft. A route of the trunks alone on Metal4 and Metal5 did not converge (`runs/clock_trunks_attempt1.rst`, `runs/clock_trunks_attempt2.rst`). Two different attempts have been made, one of them without a result.
+- The clock-trunk report: 376 of 656 trunk nets have Metal2 or Metal3 runs beyond pin access (865 pieces, 3,423 um in all, longest 33.1 um), and 5 clock-gate nets have no wire beyond the pin reach because their pins are joined within it. The detailed router takes its layer range from the block, treats the global router's Metal4 and Metal5 guides as soft, and rips up trunks with their neighbours. Three different attempts missed (`runs/clock_trunks_attempt1.rst` to `attempt3.rst`): the trunks rerouted alone on Metal4 and Metal5 after the signal nets did not converge, a clean-up route after it gave no result, and trunks routed before the signal nets came back with twice the lower-layer wire when free and left 620 spacing violations when held as special nets.
 - The clock tree is an H-tree of 656 trunk nets, where the plan has one trunk along the centre line.
-- Metal density: the block carries no metal fill, and its Metal1 to Metal5 densities (9.7% to 28.4%) are below the kit's 35%, which the chip's fill must make up (`doc/integration.rst`).
-- Paths longer than the plan's 6.5 ns budget were not split before the freeze (`runs/rtl_freeze.rst`). None binds: the worst setup slack after routing is +0.548 ns.
-- The plan SRAM capture register's reset mutant still survives in the mutant run; it is covered by the four-state check instead.
+- Metal density: the block carries no metal fill, and its Metal1 to Metal5 densities are below the kit's 35%, which the chip's fill must make up (`doc/integration.rst`).
+- Paths longer than the plan's 6.5 ns budget were not split before the freeze (`runs/rtl_freeze.rst`). None binds after routing.
+- The plan SRAM capture register's reset mutant still survives in the mutant run; the four-state check covers the reset value instead.
 - The LO port budget is written against `clk_smp` with the synthesizer's 2.0 ns clock delay folded in, so the optional virtual clock `clk_lo` of the limits matches no clock (a note of the `sdc` check, which passes).
 
 ## Own checks
@@ -69,14 +65,14 @@ Open:
 `signoff` is the project's sign-off. These scripts cover what it does not measure, and `make signoff` runs them on the final layout after the command.
 The design is one flat level, so no timing across a hierarchy is needed.
 
-| Check | What it judges | Result on the final layout |
+| Check | What it judges | Result on the release layout |
 |---|---|---|
 | `make four-state` (`scripts/four_state_check.py`) | Icarus with four-state logic: no control output unknown after reset, SRAM capture registers cleared by reset | pass: 2,904 samples of every output, no control output unknown after reset, every SRAM capture register cleared in each of 3 resets |
 | `make scan-shift` (`scripts/scan_shift_check.py`) | a shift simulation through all eight chains of the final netlist | pass: chains of 1,028 (six), 1,026 and 643 flops, 300 bits each, no mismatch |
-| `make clock-report` (`scripts/clock_report.tcl`) | insertion delay at most 2.7 ns and skew at most 0.6 ns with the SRAM clock pins as sinks, LO registers at or before the mean arrival, 52% utilization at the floorplan | pass: 2.32 ns, 0.555 ns, LO registers 0.035 ns before the mean, 52.1% |
-| `make clock-trunks` (`scripts/clock_trunk_report.py`) | every clock net above the final buffer level on Metal4 or Metal5 at 0.40 um, per net | **fail**: 381 of 656 trunk nets have Metal2 or Metal3 runs beyond pin access (longest 43.3 um), 5 have no wire beyond the pin reach |
+| `make clock-report` (`scripts/clock_report.tcl`) | insertion delay at most 2.7 ns and skew at most 0.6 ns with the SRAM clock pins as sinks, LO registers at or before the mean arrival, 52% utilization at the floorplan | pass: 2.31 ns, 0.547 ns, LO registers 0.035 ns before the mean, 52.1% |
+| `make clock-trunks` (`scripts/clock_trunk_report.py`) | every clock net above the final buffer level on Metal4 or Metal5 at 0.40 um, per net | **fail**: 376 of 656 trunk nets have Metal2 or Metal3 runs beyond pin access (longest 33.1 um), 5 have no wire beyond the pin reach |
 | `make macro-reset-check` | SRAM inputs held by registers that reset synchronously | pass: 468 flops drive the 7 SRAMs' enables, addresses and data |
-| `scripts/check_floorplan.py` (in `make test`) | outline, macros, keep-outs, rows, LO registers, pins and scan chains | pass on the legalized placement of the clean-checkout run and in CI |
+| `scripts/check_floorplan.py` (in `make test`) | outline, macros, keep-outs, rows, LO registers, pins and scan chains | pass on the legalized placement of the release run and in CI |
 | `make checks-bad-input`, `make check-cases` | each check above fails on a planted fault | passed |
 
 ## Using the repository
@@ -98,7 +94,7 @@ It takes about 15 to 20 minutes on 8 threads.
 | `make flow-eco` | the ECO in two rounds on the final database, each with its own final report and GDS |
 | `make flow-views` | the hand-off views in `build/backend/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, kit scripts) |
 | `make views-check`, `make views-check-bad-input` | reads the views back in OpenSTA, OpenROAD and KLayout against the sign-off run |
-| `make signoff` | rebuilds the layout from a clean checkout, then the whole `signoff run` and the own checks (about four and a half hours on eight threads with one ECO round) |
+| `make signoff` | rebuilds the layout from a clean checkout, then the whole `signoff run` and the own checks (about two and a half hours on eight threads) |
 | `make picture` | `runs/placed.png` and `runs/routed.png` |
 
 `build/` holds every result and is never committed.
