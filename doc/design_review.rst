@@ -139,3 +139,73 @@ Each held for the plan as first written, and each was settled in the specificati
      - serious
      - Strobes less acknowledges are counted across points, and a point is acknowledged only when the count is zero in its first dwell cycle.
      - Run ``lo_status``: every acknowledge 87 cycles late, every record flagged ``STEP_LATE``.
+
+Clock structure review
+----------------------
+
+From release 1.1 the clock trees are built by script, which changes the clock architecture, so the new structure was reviewed in the same way.
+A first reading of the plan's structure found four cases, C1 to C4, which were settled in the plan before the script was written.
+A second reading of the rewritten section, from the requirements and the plan alone, found the cases K1 onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - About 100 trunk nets reach at most 800 load pins at the fanout limit of 8, so about 700 final cells and 5,600 of the 7,837 registers. The tree builder would add the missing cluster level with default-rule nets outside the first route, as in release 1.0.
+     - serious
+     - The script builds every level above the final buffers, gates and their buffers included, all with the trunk rule and in the first route. The tree builder is not used.
+     - Clock structure report and trunk report of the release layout (``runs/release_1_1.rst``): every net above the finals carries the rule and lies on Metal4 and Metal5, with the net count against the plan.
+   * - C2
+     - Rib drivers in series every 180 um put the farthest cluster five or six stages deeper than the first, 0.70 to 0.87 ns of skew before OCV, and gates fed from a rib add 0.31 ns.
+     - serious
+     - One rib net from each rib driver carries all its cluster drivers. Gates sit at the depth that keeps their registers level with the free ones. The LO registers have their own shorter branch.
+     - Clock report at global route (``runs/clock_structure.rst``) and on the release layout: skew, insertion delay, LO registers against the mean.
+   * - C3
+     - No rib reaches the correction channel (y 203 to 325 um), which holds the four correction clock pins and 256 capture registers. Nearest-driver assignment feeds the CORR2 clock pin across its macro, a 1,130 um default-rule route with about 0.6 ns of transition.
+     - serious
+     - A channel branch runs from the root down the gap between the correction columns on Metal4 and along the channel on Metal5, at tap depth. Sinks go to ribs by routable distance.
+     - Clock report: worst clock transition and the arrival of every SRAM clock pin. Trunk report on the channel branch.
+   * - C4
+     - The fallback's lengths are wrong for the new structure (about 3,120 um to the farthest sink from the west, 2,750 um from the south), and moving the port saves about 8 ps, since insertion follows the stage count.
+     - minor
+     - The port stays on the west edge, and the insertion delay is derived from the stages.
+     - Clock report at the first tree of the new structure (``runs/clock_structure.rst``).
+   * - K1
+     - Splitting by halves with a 150 um limit can give finals with fewer than eight registers, so a rib of 300 registers and an SRAM final, or the 385-register gate, can need 9 to 14 clusters on one net.
+     - serious
+     - Registers are split with the first part rounded up to whole groups of eight, and only a group wider than 150 um is split again. The script stops with an error if any rib, channel rib or gate buffer would need more than eight clusters, and checks that no net of the structure drives more than eight pins.
+     - Clock structure report of every build (``4_clock_structure.rpt``, largest fanout 8), and sign-off's fanout check on the release layout (``runs/release_1_1.rst``).
+   * - K2
+     - The finals have their inputs on trunk nets, but only the cells above them were fixed. A later legalization that moves a final by one site leaves the held via stack off its pin, an open trunk or a reroute.
+     - serious
+     - Every cell of the structure, finals and gates included, is fixed once it is legalized. The ECO also marks every cell on a trunk net as untouchable and stops if a trunk net's pins change.
+     - Sign-off's routing and LVS checks on the release layout, and the ECO's stop on a changed trunk net (``flow/eco.tcl``).
+   * - K3
+     - The kit's gate ``sg13g2_slgcp_1`` is a latch with a setup check, so a trunk test that asks OpenSTA for registers would count its clock pin as a sink, and the nets that feed gates would lose the rule without warning.
+     - serious
+     - ``flow/clock_ndr.tcl`` and the trunk report class sinks by master (flops and macros), never by a register query, so the gates' input nets are trunks.
+     - The rule's net count in the clock step's log equals the trunk report's count of trunk nets on the release layout (``runs/release_1_1.rst``).
+   * - K4
+     - Gate loads that join a level-3 net on the centre line stretch it by up to 1,300 um and delay both of its taps, the LO cluster among them, by about 0.13 ns, for 0.66 ns of skew with OCV.
+     - minor
+     - A gate load joins a centre-line net only within 600 um, and otherwise goes on a level-3 gate buffer of its own. Every gate load on gate buffers, as the case asks, was run and gave more skew (0.498 against 0.457 ns at global route), because the lighter centre-line nets then hurried the short south ribs, so it was not kept.
+     - Clock report at global route (``runs/clock_structure.rst``, third and fourth versions) and on the release layout.
+   * - K5
+     - A larger gate is clocked at about 0.67 ns and its enable's launching registers at 1.50 ns, so an enable built to the full 6.5 ns stage budget misses by about 0.1 ns.
+     - minor
+     - The plan states the early gate clock. Timing repair after the tree and sign-off's setup check both time every gate's enable pin, so no separate budget is set.
+     - Setup at the aged slow corner in sign-off's ``slack`` check on the release layout.
+   * - K6
+     - The plan gave only the setup multicycle of the two-cycle SRAM read, which would leave an 8.51 ns hold requirement on the capture registers.
+     - minor
+     - The SDC already holds both (``set_multicycle_path -setup 2`` and ``-hold 1`` from the SRAM clocks), and the plan now says so.
+     - Hold at the fast corner in sign-off's ``slack`` check.
+
+The second reading also worked through, without finding a fault, the stage chain against the aged slow Liberty (about 1.5 ns, every transition under 0.17 ns), the loads and wire RC of each stage, the fanout of every level, the ribs' reach and the centre line against the floorplan, the channel branch, the depth of free and gated registers, the LO registers' window (0.23 to 0.30 ns before the mean), the clk_host tree, the trunk rule and the obstructions' margin against the LEF, the insertion delay, scan shift and the switched clock capacitance.
+It did not check fast-corner arrivals or hold, the SRAM clock pins' capacitance, or the register count of each rib, since those need files beyond the requirements, the plan and the standard-cell Liberty.

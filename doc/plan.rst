@@ -266,14 +266,203 @@ At 3:2 that is 2226.24 x 1481.76 um on the site and row grid, and the die adds 1
 - No cell row crosses a macro. Rows are split 2 um from each macro's edge, so that no Metal1 rail runs over an SRAM.
 - Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so only Metal5 crosses them.
 
-Clock tree and power grid
--------------------------
+Clock structure
+---------------
 
-The clk_smp trunk runs east along the horizontal centre line, the one band free of macros, and branches north and south.
-Every clock net above the final buffer level gets a non-default rule of double width (0.40 um) and double spacing (0.42 um) and is routed on Metal4 and Metal5 only, and leaf nets use the default rule.
-The targets are an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at the aged slow corner, with the SRAM clock pins counted as sinks.
-If the first tree's insertion delay exceeds 2.5 ns, ``clk_smp`` moves to the centre of the south edge, between the two columns of correction SRAMs.
-IHP's Liberty limits fanout to 8, which binds the tree as well.
+Both clock trees are built by ``flow/clock_tree.tcl`` in place of the tree builder.
+The script finds the core, the centre line, the SRAM rows and the channel by query, places every cell of the tree, assigns every sink, and then fixes every cell of the structure, the finals included, since each has a pin on a trunk net.
+All sinks of a clock sit at the same depth, except the LO registers, which are one level early by design, and every net above the final buffers is a trunk net.
+A net is named below by the level of the cell that drives it.
+The Liberty's fanout limit of 8 binds every clock net, so no net of the structure drives more than eight pins.
+The targets are an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at the aged slow corner, with the SRAM clock pins counted as sinks, and the LO registers at or up to 0.5 ns before the mean arrival.
+
+clk_smp levels
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Place
+     - Drives
+   * - 0
+     - port buffer (buf_16)
+     - at the west port, on the centre line (y 752.2 um)
+     - the feeder, 1,113 um on Metal5 to the midpoint
+   * - 1
+     - root (buf_16)
+     - midpoint of the centre line (x 1,123.2 um)
+     - the two level-1 buffers 556 um either side, and the channel branch
+   * - 2
+     - level-1 buffers, channel level-1 buffer
+     - quarter points of the centre line; beside the root
+     - the level-2 buffers 278 um either side; the Metal4 run down the gap between the correction columns
+   * - 3
+     - level-2 buffers, channel level-2 buffer
+     - eighth points of the centre line; foot of the gap, in the channel
+     - two taps each, and up to six gate loads; the two channel taps along the channel on Metal5
+   * - 4
+     - taps (8 + 2)
+     - middles of eight equal strips of the core, on the centre line; middles of the channel's halves
+     - the tap's two rib drivers (one for a channel tap), and the LO clusters
+   * - 5
+     - rib drivers
+     - beside their tap
+     - one rib net each, with up to eight cluster drivers on it
+   * - 6
+     - cluster drivers
+     - on the rib, at the centre of their finals
+     - up to eight finals
+   * - 7
+     - final buffers
+     - centre of their registers
+     - up to eight registers, or one SRAM clock pin
+
+A north rib runs from the centre line to the nearest macro keep-out above its tap (y 1,280 um under the north SRAMs, 528 um) or to the core's edge, and a south rib likewise down to the correction SRAMs (y 536 um) or the core's edge (741 um, the longest). The stage table takes a rib of middle length. The channel ribs are about 800 um long.
+Ribs therefore run only over cells, and none crosses a macro.
+The channel between the correction rows (y 203 to 325 um) holds the four correction clock pins and their capture registers, and no rib from the centre line reaches it without crossing a macro.
+A channel branch leaves the root and runs down the 60 um gap between the correction columns on Metal4 (level 2), then along the channel on Metal5 (level 3) to a tap at the middle of each half (level 4).
+Each channel tap drives one rib along its half of the channel.
+
+Each free register goes to the rib that it reaches by the shortest route at right angles to the rib, or past the rib's end along it, where no leg crosses a macro keep-out.
+So no sink is fed across a macro.
+A rib carries at most eight clusters of eight finals.
+The script balances the ribs at 512 registers each, an SRAM final counting as eight, by moving the loads that lose least to their next rib, and it stops with an error if a rib, a channel rib or a gate's buffer would still need more than eight clusters, since the 150 um limit below can leave finals with fewer than eight registers.
+On each rib the registers are split at the median of their longer extent, with the first part rounded up to whole groups of eight, so that n registers give ceil(n/8) groups. A group that spans more than 150 um of half perimeter is split again. Each group gets a final buffer at its centre.
+The finals are split the same way into clusters of at most eight, whose driver stands on the rib at the cluster's centre.
+Each SRAM clock pin has a final buffer of its own just outside the halo in front of the pin.
+
+Clock gates
+~~~~~~~~~~~
+
+The 67 clk_smp gates gate 9 to 385 registers each, spread over up to 790 by 340 um, so a gate cannot drive its registers or their finals itself.
+``sg13g2_slgcp_1`` is the kit's only gate with a test enable, and its output takes about 6.5 ns per pF at the aged slow corner.
+A gate stays where placement put it, among its registers and near its enable logic, and drives one buffer beside it (level +1).
+Its registers get finals of their own as above.
+A gate with up to eight finals feeds them from that buffer, and the gate sits at level 5, on a gate tap (level 4) that gathers up to eight such gates.
+A larger gate feeds its finals through clusters (level 6), and the gate sits at level 4.
+A gate's finals and clusters are grouped by position alone, so a cluster of a gate whose registers lie on both sides of an SRAM, such as the tracker's capture gate, reaches across it on Metal5, the one layer that crosses the macros.
+Gate taps and larger gates join the nearest level-3 net with room within 600 um (the output of a level-2 buffer, which already carries two taps).
+The rest are grouped by eights behind level-3 gate buffers at their centres, which join the nearest level-2 net (the output of a level-1 buffer or of the channel's level-1 buffer) with room.
+The gates are clocked about 0.8 ns before their registers, which takes that much from the enable paths. Timing repair after the tree sees it, and sign-off's setup check covers every gate's enable pin.
+A gated register is thus eight levels from the port, as a free one is.
+
+LO registers
+~~~~~~~~~~~~
+
+The 77 registers at the LO ports are fixed in the north-east corner at floorplan.
+Their finals are one level early (level 6), under cluster drivers at level 5 that hang on the tap nearest them.
+The saved stage, the rib driver's 0.24 ns, keeps them before the mean arrival, which sets the LO port budget.
+
+clk_host
+~~~~~~~~
+
+clk_host clocks the host halves of both FIFOs, the receive port and the transmit framer at the east edge, 131 free registers and 16 gates of 32 registers.
+Its port buffer (level 0) sits at the east port and drives host taps (level 1) at the centres of up to eight loads.
+The taps feed the 16 gates and one host rib driver (level 2).
+The host rib feeds clusters (level 3) and finals (level 4), and each gate feeds its buffer (level 3) and its finals (level 4).
+The host FIFO words are spread over the whole FIFO, so their finals may span up to 400 um.
+Every clk_host register is five levels from the port.
+
+Stage delays
+~~~~~~~~~~~~
+
+Delays below are read from the aged slow Liberty's tables (rise, input slew from the stage before) at the loads given.
+Wire capacitance is the platform's per-micron figure times the 1.12 of maximum RC, 0.096 fF/um on Metal5 and 0.186 fF/um on Metal4 for trunk nets and 0.19 fF/um for leaf nets.
+The trunk rule's double width halves the resistance to about 0.33 ohm/um on Metal4 and Metal5, so the wire's own delay is under 30 ps on the longest net, the feeder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Wire
+     - Load
+     - Delay
+     - Transition
+     - Arrival
+   * - port buffer
+     - buf_16
+     - 1,113 um
+     - 123 fF
+     - 0.18 ns
+     - 0.07 ns
+     - 0.18 ns
+   * - root
+     - buf_16
+     - 1,113 um
+     - 155 fF
+     - 0.20 ns
+     - 0.08 ns
+     - 0.38 ns
+   * - level 1
+     - buf_16
+     - 556 um
+     - 85 fF
+     - 0.16 ns
+     - 0.06 ns
+     - 0.54 ns
+   * - level 2
+     - buf_16
+     - 578 um
+     - 149 fF
+     - 0.17 ns
+     - 0.08 ns
+     - 0.71 ns
+   * - tap
+     - buf_16
+     - 40 um
+     - 47 fF
+     - 0.14 ns
+     - 0.04 ns
+     - 0.86 ns
+   * - rib driver
+     - buf_8
+     - 678 um
+     - 190 fF
+     - 0.24 ns
+     - 0.16 ns
+     - 1.10 ns
+   * - cluster driver
+     - buf_8
+     - 400 um
+     - 102 fF
+     - 0.24 ns
+     - 0.10 ns
+     - 1.34 ns
+   * - final
+     - buf_4
+     - 80 um
+     - 37 fF
+     - 0.22 ns
+     - 0.09 ns
+     - 1.56 ns
+
+A larger gate's branch leaves a level-3 gate buffer at about 0.71 ns and passes the gate (0.24 ns into its buffer's 17 fF), the gate's buffer (buf_16, 900 um and six clusters, 215 fF, 0.25 ns), a cluster driver and a final, which gives about 1.63 to 1.66 ns. The largest gate, 385 registers, needs at least seven clusters.
+The rib driver is a buf_8 for that reason: a buf_16 there would put the free registers 0.06 ns earlier and the gated ones 0.13 ns after them.
+
+The insertion delay is set by the eight stages, about 1.6 ns at the aged slow corner against 2.7 ns, so the port stays on the west edge.
+The farthest sink lies about 3,100 um of clock wire from the port, which adds only wire delay.
+Every clock pin sees well under 0.45 ns of transition, and a final that spans more than 80 um gets a buf_8 and a cluster over 400 um a buf_16, which keeps that true on the widest groups.
+The spread of arrivals comes mostly from the lengths and loads of final and cluster nets and from the LO registers' early stage.
+
+Trunk nets and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock net above the final level carries the rule ``clock_trunk``, double width (0.40 um) and double spacing (0.42 um) on Metal4 and Metal5, and leaf nets use the default rule.
+``flow/clock_ndr.tcl`` assigns it to each clock net that reaches no register or SRAM clock pin, which includes the two port nets and each gate's net to its buffer.
+Both clock ports sit on Metal5, so that the trunk route reaches them within its layers.
+The trunk nets are detailed-routed first and alone on Metal4 and Metal5, and reach their Metal1 pins through via stacks at the pin.
+A net whose pins are a few microns apart, such as a gate and its buffer, rises to Metal4 all the same.
+They are then held as fixed metal through the signal route and through every route of the ECO, with routing obstructions on Metal4 and Metal5 that extend each trunk shape by 0.21 um, the spacing that the rule adds to the default.
+After each route they are released as ordinary routed nets with their rule, so that extraction and sign-off see them.
+The ECO never resizes, buffers or reroutes a trunk net, and its hold repair stays on data pins.
+
+Scan shift uses the same trees from the same ports, and the clock gates' test enable is ``scan_en``, so the structure is the same in both modes.
+
+Power grid
+----------
 
 The grid is Metal1 rails joined to TopMetal1 and TopMetal2 straps.
 Over each SRAM, Metal5 stripes cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and are joined to TopMetal1.
@@ -293,7 +482,7 @@ Timing budget
 
 A clk_smp cycle of 8.51 ns at the aged slow corner leaves about 7.4 ns for logic after 0.25 ns of uncertainty, flop setup and clock-to-output, and the 5% derate.
 Every stage is designed for about 6.0 ns at the stock slow Liberty, which is 6.5 ns after aging.
-The two-cycle SRAM read has 17.0 ns for an access of 6.4 to 6.7 ns before aging.
+The two-cycle SRAM read has 17.0 ns for an access of 6.4 to 6.7 ns before aging. Its hold check stays on the launch edge (a multicycle of 2 for setup and 1 for hold).
 The LO port is judged at the register's clock pin. An input settles at most 7.53 ns after our root edge and an output is due 4.98 ns after it, because the synthesizer's clock reaches it 2.0 ns after our root and the budget is 5.53 ns each way against that clock.
 The SDC writes these as delays against ``clk_smp`` (7.53 ns in, 3.53 ns out), which times exactly the paths that a virtual clock with 2.0 ns of source latency would.
 Crossings between the clocks are bounded at 4.0 ns without clock latency, under half the clk_smp period.

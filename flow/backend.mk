@@ -1,14 +1,5 @@
 # CLOCK TREE
-# The Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at most eight sinks. The trunk
-# is rebuffered every 200 um with buf_8 and buf_16 only, which took the first tree's insertion delay at the
-# aged slow corner from 3.07 to 2.53 ns (100 um, with buf_4 allowed). The arguments replace the stock ones,
-# so every flag is repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-                  -distance_between_buffers 200 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
-export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-# Port delays follow the built tree, so timing is repaired in the hook once the SDC has been read again.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# flow/clock_tree.tcl builds both clock trees and repairs timing once they stand, in place of the stock step.
 export CLOCKED_SDC = $(PROJECT_DIR)/constraints/mrx_core_func.sdc
 export HOLD_SLACK_MARGIN = 0.05
 

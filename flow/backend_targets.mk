@@ -20,8 +20,11 @@ $(BACKEND_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_place.odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(BACKEND_RESULTS)/3_place.sdc
 	cp $< $@
 
-$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/stage_timing.tcl $(BACKEND_SOURCES)
-	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-cts
+# The clock structure is built by script in place of the tree builder, and timing is repaired once it stands.
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb flow/clock_tree.tcl flow/clock_wire.tcl flow/release_test_pins.tcl \
+                              flow/stage_timing.tcl $(BACKEND_SOURCES)
+	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) run RUN_SCRIPT=$(abspath flow/clock_tree.tcl) RUN_LOG_NAME_STEM=4_1_cts
+	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-4_cts
 
 flow-cts: $(BACKEND_RESULTS)/4_cts.odb
 
@@ -35,8 +38,23 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/global_route_s
 	  PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc) SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb \
 	  CLOCK_REPORT=$(BACKEND_REPORTS)/5_clock_report.rpt
 
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
-	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The trunks are routed first and alone on Metal4 and Metal5, held as fixed metal with the rule's spacing
+# through the signal route, and released as routed nets. Each route runs in a session of its own, because a
+# second detailed route in one session keeps the first one's layer range.
+ROUTE_SOURCES = flow/route_trunks.tcl flow/trunk_hold.py flow/route_signals.tcl
+TRUNK_HOLD = $(OPENROAD_PYTHON) flow/trunk_hold.py
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(ROUTE_SOURCES)
+	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) run RUN_SCRIPT=$(abspath flow/route_trunks.tcl) RUN_LOG_NAME_STEM=5_2_0_trunks \
+	  ROUTE_INPUT_DB=$< ROUTE_OUTPUT_DB=$(BACKEND_RESULTS)/5_2_0_trunks.odb
+	$(TRUNK_HOLD) hold --input $(BACKEND_RESULTS)/5_2_0_trunks.odb --output $(BACKEND_RESULTS)/5_2_1_held.odb \
+	  --map $(BACKEND_RESULTS)/5_2_1_held.json
+	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) run RUN_SCRIPT=$(abspath flow/route_signals.tcl) RUN_LOG_NAME_STEM=5_2_2_signals \
+	  ROUTE_INPUT_DB=$(BACKEND_RESULTS)/5_2_1_held.odb ROUTE_OUTPUT_DB=$(BACKEND_RESULTS)/5_2_2_signals.odb \
+	  ROUTE_DRC_REPORT=$(BACKEND_REPORTS)/5_route_drc.rpt
+	$(TRUNK_HOLD) release --input $(BACKEND_RESULTS)/5_2_2_signals.odb --output $(BACKEND_RESULTS)/5_2_route.odb \
+	  --map $(BACKEND_RESULTS)/5_2_1_held.json
+	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 flow-route: $(BACKEND_RESULTS)/5_route.odb
 
@@ -51,17 +69,30 @@ flow-final: $(BACKEND_RESULTS)/6_final.gds
 # The ECO runs on the final database and writes its result as the fill stage of its own variant, from which
 # the stock final report and GDS steps are run. It runs twice: the second round repairs, on the extraction of
 # the first, what the first round's estimates missed and what its late repairs took from hold. The database of
-# the second round is the one that sign-off reads.
-ECO_SOURCES = flow/eco.tcl flow/release_test_pins.tcl flow/stage_timing.tcl flow/global_route_setup.tcl
+# the second round is the one that sign-off reads. Its detailed route holds the trunks as the route stage does.
+ECO_SOURCES = flow/eco.tcl flow/eco_finish.tcl flow/release_test_pins.tcl flow/stage_timing.tcl flow/global_route_setup.tcl \
+              flow/trunk_hold.py flow/route_signals.tcl
 ECO_FIRST_VARIANT ?= eco_first
 ECO_FIRST_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(ECO_FIRST_VARIANT)
 
 # One round: variant, and the folder of the database that it starts from.
 define eco_round
-	mkdir -p $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)
+	mkdir -p $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1) $(BACKEND_BUILD)/reports/ihp-sg13g2/mrx_core/$(1)
 	rm -f $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_*
 	$(BACKEND_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef
+	$(TRUNK_HOLD) hold --input $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_0_eco_grt.odb \
+	  --output $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_0_eco_held.odb \
+	  --map $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_0_eco_held.json
+	$(BACKEND_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/route_signals.tcl) RUN_LOG_NAME_STEM=6_0_eco_route \
+	  ROUTE_INPUT_DB=$(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_0_eco_held.odb \
+	  ROUTE_OUTPUT_DB=$(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_0_eco_routed.odb \
+	  ROUTE_DRC_REPORT=$(BACKEND_BUILD)/reports/ihp-sg13g2/mrx_core/$(1)/6_0_eco_drc.rpt
+	$(TRUNK_HOLD) release --input $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_0_eco_routed.odb \
+	  --output $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_0_eco_released.odb \
+	  --map $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_0_eco_held.json
+	$(BACKEND_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/eco_finish.tcl) RUN_LOG_NAME_STEM=6_0_eco_finish \
+	  ECO_ROUTED_DB=$(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_0_eco_released.odb
 	cp $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_1_fill.sdc $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(1)/6_final.sdc
 	$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-6_report
 	$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-gds

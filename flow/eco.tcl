@@ -50,6 +50,31 @@ proc eco_connections {block} {
 }
 remove_fillers
 set places_before [eco_instances $block]
+
+# CLOCK STRUCTURE
+# Trunk nets and every cell on them are never resized, buffered or moved here, so that the held trunk
+# wires stay valid. Hold repair therefore stays on data pins and leaf nets.
+set trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    lappend trunk_nets $net
+  }
+}
+if {[llength $trunk_nets] == 0} {
+  error "$::env(ECO_DB) has no clock trunk net"
+}
+set structure_cells [dict create]
+foreach net $trunk_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    dict set structure_cells [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+dict for {name inst} $structure_cells {
+  $inst setDoNotTouch 1
+}
+puts "ECO clock structure: [llength $trunk_nets] trunk nets and [dict size $structure_cells] cells held"
 set connections_before [eco_connections $block]
 
 # REPAIR ON EXTRACTED PARASITICS
@@ -192,9 +217,8 @@ foreach inst $locked {
 puts "ECO cells kept in place: [llength $locked] of [llength [$block getInsts]]"
 
 # TOUCHED NETS
-# A net whose pins changed or whose cells moved or were resized loses its wires and is routed again. Every
-# clock net is routed again as well, from its guides: the router left 153 clock nets open and short of
-# metal area when it kept their wires under the trunk rule.
+# A net whose pins changed or whose cells moved or were resized loses its wires and is routed again. A trunk
+# net must be untouched.
 set places_after [eco_instances $block]
 set moved [dict create]
 dict for {name place} $places_after {
@@ -208,7 +232,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $connections_before $name] || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
+  set touched [expr {![dict exists $connections_before $name]}]
   if {!$touched} {
     set pins [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
     set touched [expr {$pins ne [dict get $connections_before $name]}]
@@ -221,6 +245,9 @@ foreach net [$block getNets] {
       }
     }
   }
+  if {$touched && $net in $trunk_nets} {
+    error "the ECO changed clock trunk net $name"
+  }
   if {$touched && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
@@ -229,31 +256,12 @@ foreach net [$block getNets] {
 puts "ECO cells added or changed: [dict size $moved], nets rerouted: $rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-# DETAILED ROUTE
-# Nets that keep their wires are taken as routed, so the router works on the touched nets and their
-# neighbours.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
-
-# ANTENNAS
-# Repair and route until no antenna violation is left or two rounds have passed.
-set rounds 0
-while {[check_antennas] && $rounds < 2} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+# The detailed route runs in sessions of its own with the trunks held, as in the route stage.
+foreach net $trunk_nets {
+  $net setDoNotTouch 0
 }
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# VIOLATIONS AFTER
-# Parasitics are estimated from the new routes here, the final report extracts them again.
-estimate_parasitics -placement
-puts "ECO end"
-source [file join [file dirname [info script]] stage_timing.tcl]
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+dict for {name inst} $structure_cells {
+  $inst setDoNotTouch 0
+}
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco.sdc
