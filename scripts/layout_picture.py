@@ -18,6 +18,9 @@ UNIT_COLOURS = {
 OTHER = (120, 120, 120)
 MACRO = (40, 40, 40)
 BACKGROUND = (255, 255, 255)
+TRUNK_MACRO = (210, 210, 210)
+LAYER_COLOURS = {"Metal4": (40, 90, 220), "Metal5": (220, 40, 40)}
+LOWER_LAYER = (0, 0, 0)
 
 
 def write_png(path, width, height, pixels):
@@ -37,6 +40,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1200)
+parser.add_argument("--trunks", action="store_true", help="draw the clock trunk nets' wires over the macros instead of the cells")
 arguments = parser.parse_args()
 
 database = odb.dbDatabase.create()
@@ -66,13 +70,31 @@ for instance in block.getInsts():
         continue
     master = instance.getMaster()
     if master.isBlock():
-        paint(instance.getBBox(), MACRO)
+        paint(instance.getBBox(), TRUNK_MACRO if arguments.trunks else MACRO)
         continue
-    if master.isFiller() or master.getName().startswith("sg13g2_fill"):
+    if arguments.trunks or master.isFiller() or master.getName().startswith("sg13g2_fill"):
         continue
     unit = instance.getName().replace(".", "/").split("/")[0]
     paint(instance.getBBox(), UNIT_COLOURS.get(unit, OTHER))
     placed += 1
+
+# CLOCK TRUNKS
+# Wires of every net with the trunk rule, coloured by layer, so that lower-layer pieces stand out.
+trunks = 0
+if arguments.trunks:
+    for net in block.getNets():
+        rule = net.getNonDefaultRule()
+        if rule is None or rule.getName() != "clock_trunk" or net.getWire() is None:
+            continue
+        trunks += 1
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                if not piece.shape.isVia():
+                    paint(piece.shape, LAYER_COLOURS.get(piece.shape.getTechLayer().getName(), LOWER_LAYER))
 
 # OUTLINE
 for x in range(width):
@@ -83,4 +105,7 @@ for y in range(height):
     pixels[(y * width + width - 1) * 3:(y * width + width - 1) * 3 + 3] = bytes(MACRO)
 
 write_png(arguments.png, width, height, pixels)
-print(f"layout picture: {placed} cells of {arguments.odb} in {arguments.png}, {width} x {height}")
+if arguments.trunks:
+    print(f"trunk picture: {trunks} trunk nets of {arguments.odb} in {arguments.png}, {width} x {height}")
+else:
+    print(f"layout picture: {placed} cells of {arguments.odb} in {arguments.png}, {width} x {height}")
