@@ -348,12 +348,14 @@ The rest are grouped by eights behind level-3 gate buffers at their centres, whi
 The gates are clocked about 0.8 ns before their registers, which takes that much from the enable paths. Timing repair after the tree sees it, and sign-off's setup check covers every gate's enable pin.
 A gated register is thus eight levels from the port, as a free one is.
 
-LO registers
-~~~~~~~~~~~~
+LO registers and reset launchers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 77 registers at the LO ports are fixed in the north-east corner at floorplan.
 Their finals are one level early (level 6), under cluster drivers at level 5 that hang on the tap nearest them.
 The saved stage, the rib driver's 0.24 ns, keeps them before the mean arrival, which sets the LO port budget.
+The two registers that launch resets into the clk_smp domain, the last stages of the domain's own reset synchronizer and of the clk_host reset's synchronizer into it, are found by tracing a register's reset pin back to register outputs.
+Their reset reaches every register of the domain through about 8 ns of buffers, so its recovery check binds at the aged slow corner (0.05 ns short with these registers on the ribs), and they get the same early branch, on the tap nearest them.
 
 clk_host
 ~~~~~~~~

@@ -149,9 +149,67 @@ foreach load $registers {
     lappend free_registers $load
   }
 }
+
+# The registers that launch the clk_smp domain's reset are found by tracing a register's reset pin back
+# through buffers and gates to register outputs. Their reset reaches every register of the domain through
+# several nanoseconds of buffers, so its recovery check binds, and they are clocked one level early as well.
+proc reset_sources {iterm} {
+  set found {}
+  set pending [list [$iterm getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[dict size $seen] > 200} {
+      error "the reset of [[$iterm getInst] getName] fans in from more than 200 nets"
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set launcher_names {}
+foreach load $free_registers {
+  set reset [[[lindex $load 2] getInst] findITerm RESET_B]
+  if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+    set launcher_names [reset_sources $reset]
+    if {[llength $launcher_names] > 0} {
+      break
+    }
+  }
+}
+set reset_launchers {}
+set remaining {}
+foreach load $free_registers {
+  if {[[[lindex $load 2] getInst] getName] in $launcher_names} {
+    lappend reset_launchers $load
+  } else {
+    lappend remaining $load
+  }
+}
+set free_registers $remaining
+if {[llength $reset_launchers] == 0} {
+  error "no clk_smp register launches the domain's reset"
+}
 puts "Clock sinks: clk_smp [llength $free_registers] registers, [llength $lo_registers] LO registers,\
-  [llength $macro_pins] SRAM clock pins, [llength $gates] gates; clk_host [llength $host_registers] registers,\
-  [llength $host_gates] gates"
+  [llength $reset_launchers] reset launchers, [llength $macro_pins] SRAM clock pins, [llength $gates] gates;\
+  clk_host [llength $host_registers] registers, [llength $host_gates] gates"
 
 # MACRO KEEP-OUTS
 # Each macro with its halo. Macros block Metal1 to Metal4, so no rib and no cluster net may cross one.
@@ -497,15 +555,20 @@ foreach rib $ribs {
 }
 puts "Clock ribs: $rib_count ribs, $cluster_count clusters, $final_count finals"
 
-# LO REGISTERS
-# The LO registers take their clock one level early, from a cluster driver on the tap nearest them, so that
-# they stay at or before the mean arrival that sets the LO port budget.
-set lo_finals [final_buffers $lo_registers 6]
-set lo_clusters [drive_groups [bisect $lo_finals] sg13g2_buf_8 ctree_lo_cluster 5]
-lassign [centre $lo_clusters] lo_x lo_y
-set lo_tap [expr {min(7, max(0, int(($lo_x - $core_left) / $strip)))}]
-attach [dict get $taps $lo_tap] $lo_clusters
-puts "Clock LO registers: [llength $lo_registers] registers, [llength $lo_finals] finals, [llength $lo_clusters] clusters on tap $lo_tap"
+# EARLY BRANCHES
+# The LO registers and the reset launchers take their clock one level early, from cluster drivers on the
+# tap nearest them. The LO registers so stay at or before the mean arrival that sets the LO port budget.
+proc early_branch {registers prefix} {
+  set finals [final_buffers $registers 6]
+  set clusters [drive_groups [bisect $finals] sg13g2_buf_8 $prefix 5]
+  lassign [centre $clusters] x y
+  set tap [expr {min(7, max(0, int(($x - $::core_left) / $::strip)))}]
+  attach [dict get $::taps $tap] $clusters
+  puts "Clock early branch $prefix: [llength $registers] registers, [llength $finals] finals,\
+    [llength $clusters] clusters on tap $tap"
+}
+early_branch $lo_registers ctree_lo_cluster
+early_branch $reset_launchers ctree_reset_cluster
 
 # CLOCK GATES
 # A gate sits where placement put it, among its registers and near its enable logic, and drives one buffer
