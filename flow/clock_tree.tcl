@@ -556,19 +556,23 @@ foreach rib $ribs {
 puts "Clock ribs: $rib_count ribs, $cluster_count clusters, $final_count finals"
 
 # EARLY BRANCHES
-# The LO registers and the reset launchers take their clock one level early, from cluster drivers on the
-# tap nearest them. The LO registers so stay at or before the mean arrival that sets the LO port budget.
-proc early_branch {registers prefix} {
-  set finals [final_buffers $registers 6]
-  set clusters [drive_groups [bisect $finals] sg13g2_buf_8 $prefix 5]
-  lassign [centre $clusters] x y
-  set tap [expr {min(7, max(0, int(($x - $::core_left) / $::strip)))}]
-  attach [dict get $::taps $tap] $clusters
-  puts "Clock early branch $prefix: [llength $registers] registers, [llength $finals] finals,\
-    [llength $clusters] clusters on tap $tap"
+# The LO registers take their clock one level early, from cluster drivers on the tap nearest them, so that
+# they stay at or before the mean arrival that sets the LO port budget. Each reset launcher has a final of
+# its own on the tap nearest it, two levels early, which gives its recovery path about 0.3 ns. The two
+# launchers lie at opposite ends of the core, so a shared cluster would give them no earlier clock.
+proc nearest_tap {x} {
+  return [expr {min(7, max(0, int(($x - $::core_left) / $::strip)))}]
 }
-early_branch $lo_registers ctree_lo_cluster
-early_branch $reset_launchers ctree_reset_cluster
+set lo_finals [final_buffers $lo_registers 6]
+set lo_clusters [drive_groups [bisect $lo_finals] sg13g2_buf_8 ctree_lo_cluster 5]
+set lo_tap [nearest_tap [lindex [centre $lo_clusters] 0]]
+attach [dict get $taps $lo_tap] $lo_clusters
+puts "Clock LO registers: [llength $lo_registers] registers, [llength $lo_finals] finals, [llength $lo_clusters] clusters on tap $lo_tap"
+foreach load $reset_launchers {
+  set tap [nearest_tap [lindex $load 0]]
+  attach [dict get $taps $tap] [final_buffers [list $load] 5]
+  puts "Clock reset launcher [[[lindex $load 2] getInst] getName] on tap $tap"
+}
 
 # CLOCK GATES
 # A gate sits where placement put it, among its registers and near its enable logic, and drives one buffer
