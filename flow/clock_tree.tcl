@@ -556,10 +556,10 @@ foreach rib $ribs {
 puts "Clock ribs: $rib_count ribs, $cluster_count clusters, $final_count finals"
 
 # EARLY BRANCHES
-# The LO registers take their clock one level early, from cluster drivers on the tap nearest them, so that
-# they stay at or before the mean arrival that sets the LO port budget. Each reset launcher has a final of
-# its own on the tap nearest it, two levels early, which gives its recovery path about 0.3 ns. The two
-# launchers lie at opposite ends of the core, so a shared cluster would give them no earlier clock.
+# The LO registers and the reset launchers take their clock one level early, from cluster drivers on the
+# tap nearest them. The LO registers so stay at or before the mean arrival that sets the LO port budget,
+# and the reset's recovery path gains about 0.2 ns. Each launcher has a cluster driver of its own, since
+# the two lie at opposite ends of the core.
 proc nearest_tap {x} {
   return [expr {min(7, max(0, int(($x - $::core_left) / $::strip)))}]
 }
@@ -568,10 +568,11 @@ set lo_clusters [drive_groups [bisect $lo_finals] sg13g2_buf_8 ctree_lo_cluster 
 set lo_tap [nearest_tap [lindex [centre $lo_clusters] 0]]
 attach [dict get $taps $lo_tap] $lo_clusters
 puts "Clock LO registers: [llength $lo_registers] registers, [llength $lo_finals] finals, [llength $lo_clusters] clusters on tap $lo_tap"
-foreach load $reset_launchers {
-  set tap [nearest_tap [lindex $load 0]]
-  attach [dict get $taps $tap] [final_buffers [list $load] 5]
-  puts "Clock reset launcher [[[lindex $load 2] getInst] getName] on tap $tap"
+set reset_finals [concat {*}[lmap load $reset_launchers {final_buffers [list $load] 6}]]
+foreach cluster [drive_groups [lmap final $reset_finals {list $final}] sg13g2_buf_8 ctree_reset_cluster 5] {
+  set tap [nearest_tap [lindex $cluster 0]]
+  attach [dict get $taps $tap] [list $cluster]
+  puts "Clock reset launcher cluster [[[lindex $cluster 2] getInst] getName] on tap $tap"
 }
 
 # CLOCK GATES
