@@ -355,7 +355,7 @@ The 77 registers at the LO ports are fixed in the north-east corner at floorplan
 Their finals are one level early (level 6), under cluster drivers at level 5 that hang on the tap nearest them.
 The saved stage, the rib driver's 0.24 ns, keeps them before the mean arrival, which sets the LO port budget.
 The two registers that launch resets into the clk_smp domain, the last stages of the domain's own reset synchronizer and of the clk_host reset's synchronizer into it, are found by tracing a register's reset pin back to register outputs.
-Their reset reaches every register of the domain through about 8 ns of buffers, so its recovery check binds at the aged slow corner (0.05 ns short with these registers on the ribs). Each gets a cluster driver and a final of its own on the tap nearest it, one level early like the LO registers, which gives the recovery path about 0.2 ns. They lie at opposite ends of the core, so a shared cluster would give them no earlier clock, and two levels early would put them 0.7 ns before the latest sink, over the skew limit.
+Their reset reaches every register of the domain through about 8 ns of buffers, so its recovery check binds at the aged slow corner (0.05 ns short with these registers on the ribs). Each gets a final of its own straight on the rib that it reaches, one level early, which gives the recovery path about 0.15 ns. Finals of their own straight on the taps, two levels early, and cluster drivers of their own on the taps both put them more than 0.6 ns before the latest sink, over the skew limit.
 
 clk_host
 ~~~~~~~~

@@ -64,6 +64,13 @@ proc attach {driver loads} {
     $iterm connect $net
   }
 }
+proc free_pins {cell} {
+  set used 0
+  foreach iterm [[output_net $cell] getITerms] {
+    incr used [$iterm isInputSignal]
+  }
+  return [expr {$::fanout - $used}]
+}
 proc pin_load {iterm} {
   set box [$iterm getBBox]
   return [list [$box xCenter] [$box yCenter] $iterm]
@@ -504,6 +511,7 @@ foreach side {west east} x $channel_taps {
 # load matches the gate's extra delay over a buffer on the gated branches.
 set cluster_count 0
 set rib_count 0
+set rib_drivers [dict create]
 foreach rib $ribs {
   set name [dict get $rib name]
   set entries [dict get $rib_loads $name]
@@ -531,6 +539,7 @@ foreach rib $ribs {
     set driver [tree_cell sg13g2_buf_8 ctree_$name $driver_x $tap_y 5]
   }
   attach $tap [list [cell_load $driver]]
+  dict set rib_drivers $name $driver
   set groups [bisect $finals]
   if {[llength $groups] > $fanout} {
     error "$name needs [llength $groups] clusters"
@@ -556,10 +565,10 @@ foreach rib $ribs {
 puts "Clock ribs: $rib_count ribs, $cluster_count clusters, $final_count finals"
 
 # EARLY BRANCHES
-# The LO registers and the reset launchers take their clock one level early, from cluster drivers on the
-# tap nearest them. The LO registers so stay at or before the mean arrival that sets the LO port budget,
-# and the reset's recovery path gains about 0.2 ns. Each launcher has a cluster driver of its own, since
-# the two lie at opposite ends of the core.
+# The LO registers take their clock one level early, from cluster drivers on the tap nearest them, so that
+# they stay at or before the mean arrival that sets the LO port budget. Each reset launcher has a final of
+# its own straight on the rib that it reaches, also one level early, which gives the reset's recovery path
+# about 0.15 ns and keeps the launcher within the skew limit of the latest sink.
 proc nearest_tap {x} {
   return [expr {min(7, max(0, int(($x - $::core_left) / $::strip)))}]
 }
@@ -568,11 +577,13 @@ set lo_clusters [drive_groups [bisect $lo_finals] sg13g2_buf_8 ctree_lo_cluster 
 set lo_tap [nearest_tap [lindex [centre $lo_clusters] 0]]
 attach [dict get $taps $lo_tap] $lo_clusters
 puts "Clock LO registers: [llength $lo_registers] registers, [llength $lo_finals] finals, [llength $lo_clusters] clusters on tap $lo_tap"
-set reset_finals [concat {*}[lmap load $reset_launchers {final_buffers [list $load] 6}]]
-foreach cluster [drive_groups [lmap final $reset_finals {list $final}] sg13g2_buf_8 ctree_reset_cluster 5] {
-  set tap [nearest_tap [lindex $cluster 0]]
-  attach [dict get $taps $tap] [list $cluster]
-  puts "Clock reset launcher cluster [[[lindex $cluster 2] getInst] getName] on tap $tap"
+foreach load $reset_launchers {
+  set name [lindex [nearest_ribs {*}[lrange $load 0 1]] 0 1]
+  if {![dict exists $rib_drivers $name] || [free_pins [dict get $rib_drivers $name]] < 1} {
+    error "$name has no room for the reset launcher [[[lindex $load 2] getInst] getName]"
+  }
+  attach [dict get $rib_drivers $name] [final_buffers [list $load] 6]
+  puts "Clock reset launcher [[[lindex $load 2] getInst] getName] on $name"
 }
 
 # CLOCK GATES
@@ -621,13 +632,6 @@ lappend level_four_loads {*}$gate_tap_loads
 # nearest level-1 buffer's net with room. Gates on the centre-line nets gave 0.457 ns of skew at global route,
 # and gates all on gate buffers of their own 0.498 ns, since the lighter centre-line nets then hurried the
 # short south ribs.
-proc free_pins {cell} {
-  set used 0
-  foreach iterm [[output_net $cell] getITerms] {
-    incr used [$iterm isInputSignal]
-  }
-  return [expr {$::fanout - $used}]
-}
 proc join_nearest {loads cells {reach 0}} {
   set room [dict create]
   foreach cell $cells {

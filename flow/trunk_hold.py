@@ -5,7 +5,6 @@ import sys
 import odb
 
 TRUNK_RULE = "clock_trunk"
-TRUNK_LAYERS = ("Metal4", "Metal5")
 RECT_OPCODE = 14
 OPCODE_MASK = 0x1F
 
@@ -68,17 +67,17 @@ def wire_shapes(wire):
     return segments, vias, patches
 
 
-def port_layers(net):
-    return {box.getTechLayer().getName() for bterm in net.getBTerms() for bpin in bterm.getBPins()
-            for box in bpin.getBoxes()}
-
-
 # HOLD
 # Each trunk becomes a special net whose special wires copy its routed shapes, so that the detailed router
 # takes them as fixed metal. Its routed wire is detached, or the router deletes it, and its pins are
 # disconnected, or the router crashes writing their access points (updateDbAccessPoints). Special shapes only
 # get the default spacing, so every trunk shape on a layer where the rule spaces wider is covered by an
 # obstruction grown by the difference, and signal wires keep the rule's spacing from the trunk.
+# A detailed route must never run on released trunks. The router reads a routed wire back from the database
+# at the layer's default width, finds spacing errors inside every jog and via stack of a 0.40 um trunk, and
+# rips the trunk up to repair them. Special wires keep their drawn width.
+# A clock port net that the trunk route left to the signal route has no wire yet and is skipped. Once it is
+# routed, as in the ECO, it is held with the trunks for the same reason.
 def hold():
     rule = block.findNonDefaultRule(TRUNK_RULE)
     if rule is None:
@@ -107,20 +106,22 @@ def hold():
         net_rule = net.getNonDefaultRule()
         if net_rule is None or net_rule.getName() != TRUNK_RULE:
             continue
-        if not port_layers(net) <= set(TRUNK_LAYERS):
+        wire = net.getWire()
+        if wire is None and net.getBTerms():
             ports_left.append(net.getName())
             continue
-        wire = net.getWire()
         if wire is None:
             sys.exit(f"trunk net {net.getName()} has no routed wire in {arguments.input}")
         segments, vias, patches = wire_shapes(wire)
 
+        # The router extends a special wire of shape NONE by half its width at both ends, so another shape
+        # type is given to keep the copy exact.
         swire = odb.dbSWire_create(net, "FIXED")
         for layer, left, bottom, right, top in segments + patches:
-            odb.dbSBox_create(swire, layer, left, bottom, right, top, "NONE")
+            odb.dbSBox_create(swire, layer, left, bottom, right, top, "COREWIRE")
             obstruct(layer, left, bottom, right, top)
         for via, x, y in vias:
-            odb.dbSBox_create(swire, via, x, y, "NONE")
+            odb.dbSBox_create(swire, via, x, y, "COREWIRE")
             for box in via.getBoxes():
                 layer = box.getTechLayer()
                 if layer is not None:

@@ -151,7 +151,7 @@ Power is OpenSTA's ``report_power`` at the aged slow corner with the default act
      -
 
 The version in the flow differs from the third only in that finals are fixed too, so its figures match the third to a few picoseconds.
-After the first sign-off of a build with it missed the recovery check of the domain reset by 0.048 ns (``release_1_1.rst``), the two reset launchers were given a cluster driver and a final each on the taps nearest them, one level early, which is not in the figures above. A first try with one shared cluster on a tap, as for the LO registers, gave them a later clock (1.341 against 1.310 ns at global route), because they lie at opposite ends of the core. Finals of their own straight on the taps, two levels early, clocked the domain's launcher at 0.965 ns and gave its recovery path 0.608 ns at global route (0.30 before), but the clock report then read 0.726 ns of skew, over the limit, so the release run built with it stopped at global route.
+After the first sign-off of a build with it missed the recovery check of the domain reset by 0.048 ns (``release_1_1.rst``), the two reset launchers were given a cluster driver and a final each on the taps nearest them, one level early, which is not in the figures above. A first try with one shared cluster on a tap, as for the LO registers, gave them a later clock (1.341 against 1.310 ns at global route), because they lie at opposite ends of the core. Finals of their own straight on the taps, two levels early, clocked the domain's launcher at 0.965 ns and gave its recovery path 0.608 ns at global route (0.30 before), but the clock report then read 0.726 ns of skew, over the limit, so the clean-checkout run built with it stopped at global route. A cluster driver and a final of their own on the taps, one level early, still read 0.622 ns (the launcher at 1.023 ns), and that run stopped there too. Each launcher's final now hangs straight on its rib, one level early.
 The clock step places 1,812 new cells and fixes them with the 83 gates. Its largest legalization move is 104 um, a cluster driver of the tracker's capture gate, whose registers lie on both sides of an SRAM, so that their centre fell inside its keep-out.
 
 The global route reads setup about 0.6 ns worse than the extraction does, and release 1.0 went from +0.021 ns there to +0.572 ns at sign-off, so -0.062 ns was taken forward.
