@@ -53,28 +53,3 @@ checks-bad-input:
 	! $(TRUNK_REPORT) --odb $(BACKEND_RESULTS)/5_1_grt.odb --report $(CHECKS_BUILD)/clock_trunks_unrouted.rpt \
 	  > $(CHECKS_BUILD)/clock_trunks_bad.log 2>&1
 	grep -q "FAIL clk_smp: no wire" $(CHECKS_BUILD)/clock_trunks_bad.log
-
-# METAL DENSITY
-# The chip adds metal fill over the whole die, so the block's own densities are listed beside the PDK's
-# density rules and no verdict is drawn.
-DENSITY_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-METAL_DENSITY = $(KLAYOUT_PYTHON) scripts/metal_density.py --layers $(DENSITY_KIT)/tech/sg13g2.lyp \
-  --rules $(DENSITY_KIT)/tech/drc/rule_decks/sg13g2_tech_default.json \
-  --rules $(DENSITY_KIT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
-DENSITY_CASES = $(CHECKS_BUILD)/density
-
-.PHONY: metal-density metal-density-bad-input
-
-metal-density: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(ECO_REPORTS)
-	$(METAL_DENSITY) --gds $< --report $(ECO_REPORTS)/6_metal_density.rpt
-
-# The complete layout must be measured and the one without Metal3 must fail with its message.
-metal-density-bad-input:
-	rm -rf $(DENSITY_CASES)
-	$(KLAYOUT_PYTHON) tests/cases/density/missing_metal3.py --output-dir $(DENSITY_CASES)
-	$(METAL_DENSITY) --gds $(DENSITY_CASES)/complete.gds --report $(DENSITY_CASES)/complete.rpt > $(DENSITY_CASES)/complete.log
-	! $(METAL_DENSITY) --gds $(DENSITY_CASES)/missing_metal3.gds --report $(DENSITY_CASES)/missing_metal3.rpt \
-	  > $(DENSITY_CASES)/missing_metal3.log 2>&1
-	grep -q "METAL DENSITY ERROR: no Metal3 drawing layer 30/0" $(DENSITY_CASES)/missing_metal3.log
-	test ! -e $(DENSITY_CASES)/missing_metal3.rpt
