@@ -46,6 +46,7 @@ Pins
 ----
 
 Each signal pin is a 0.20 by 0.72 um rectangle at the edge, on Metal3 at the west and east edges and on Metal2 at the north and south edges.
+The two clock pins are 0.80 by 0.40 um rectangles on Metal5, the layer of the clock trunks, which reach them without a via.
 Positions are the pin centres along the edge, measured from the south-west corner.
 
 .. list-table::
@@ -60,7 +61,7 @@ Positions are the pin centres along the edge, measured from the south-west corne
      - ``adc_a1``, ``adc_b1``, ``adc_b2``, ``adc_rm`` (the placer interleaves the buses)
      - y 602.70 to 901.74
    * - west
-     - Metal3
+     - Metal5
      - ``clk_smp``
      - y 753.90
    * - north
@@ -72,9 +73,13 @@ Positions are the pin centres along the edge, measured from the south-west corne
      - ``host_rx_data``, ``host_rx_valid``, ``host_rx_ready``
      - y 502.74 to 635.46
    * - east
+     - Metal5
+     - ``clk_host``
+     - y 567.42
+   * - east
      - Metal3
-     - ``clk_host``, ``rst_host_n``
-     - y 567.42, 722.82
+     - ``rst_host_n``
+     - y 722.82
    * - east
      - Metal3
      - ``host_tx_data``, ``host_tx_valid``, ``host_tx_ready``
@@ -323,8 +328,8 @@ It tightens the kit's views and never loosens them.
      - 0.9 ns on data and 0.45 ns on clock nets, against the kit's 2.507 ns default (standard cells) and 1.0 ns (SRAMs), and fanout 16, in both SDCs; no kit file changes
      - ``constraints/mrx_core_func.sdc``, ``constraints/mrx_core_shift.sdc``
    * - Clock trunk rule
-     - a non-default rule of 0.40 um width and 0.42 um spacing on Metal4 and Metal5, assigned to every clock net above the final buffer level, with those two layers as the global router's clock layers; no kit file changes
-     - ``flow/clock_ndr.tcl``, ``flow/global_route_setup.tcl``
+     - a non-default rule of 0.40 um width and 0.42 um spacing on Metal4 and Metal5, assigned to every clock net above the final buffer level, with those two layers as the global router's clock layers; the trunks are routed first and alone on those layers and held, with the rule's spacing kept by obstructions, through every later route; no kit file changes
+     - ``flow/clock_ndr.tcl``, ``flow/global_route_setup.tcl``, ``flow/route_trunks.tcl``, ``flow/trunk_hold.py``
 
 A new kit release is taken up by ``make kit``, which rebuilds the aged views from the stock ones, and then by ``make signoff``.
 The fast and typical corners use the kit's views unchanged.
