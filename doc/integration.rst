@@ -4,7 +4,7 @@ Integration notes
 ``mrx_core`` is delivered as a hardened block of 2246.40 by 1504.44 um with its GDS, LEF, Liberty models, netlists, SPEF and SDC.
 These notes list what the chip around it must provide and what it can rely on.
 
-Every figure below comes from the release layout (``runs/release_1_0.rst``) and from the views that ``make flow-views`` wrote from its database and ``make views-check`` read back.
+The block is release 1.1 (``runs/release_1_1.rst``). The clock, power, trunk and density figures below come from its layout and from the views that ``make flow-views`` wrote from it. The port timing and timing-model figures come from release 1.0 (``runs/release_1_0.rst``), whose views ``make views-check`` read back; that read-back was not run on release 1.1.
 
 Views
 -----
@@ -135,7 +135,8 @@ Arrival at the registers, counted from the block's clock pins, without OCV (``mr
      - 0.414
      - 0.391 to 0.439
 
-Sign-off counts from the port instead, through the ``sg13g2_buf_4`` that the SDC puts in front of it, and reads 2.13 ns of insertion and 0.56 ns of skew for ``clk_smp`` at the aged slow corner (the limits are 2.7 ns and 0.6 ns).
+The table above is release 1.0's. On release 1.1 the views give mean arrivals of 1.504, 0.906 and 0.625 ns for ``clk_smp`` and 0.816, 0.482 and 0.328 ns for ``clk_host`` at the slow, typical and fast corners (``mrx_core_<corner>_clock.rpt``); their ranges were not transcribed.
+Sign-off counts from the port instead, through the ``sg13g2_buf_4`` that the SDC puts in front of it, and on release 1.1 reads a mean latency of 1.528 ns and 0.580 ns of skew for ``clk_smp`` at the aged slow corner (the limits are 2.7 ns and 0.6 ns). The project's clock report reads 1.670 ns of insertion to the latest sink and 0.561 ns of skew.
 The clock pins take 0.16 to 0.19 pF (``clk_smp``, fast to slow corner) and 0.06 pF (``clk_host``).
 
 Resets
@@ -196,11 +197,11 @@ The block takes its supplies only at its TopMetal2 straps (``flow/pdn.tcl``).
    * - Figure
      - Value
    * - Power on the ``workload`` run at 8.51 ns, typical corner
-     - 58.1 mW (clock 24.9 mW)
+     - 42.35 mW (clock 9.12 mW)
    * - Static drop, ``VSS``
-     - 2.00 mV (0.17%)
+     - 1.22 mV (0.10%)
    * - Static drop, ``VDD``
-     - 1.53 mV (0.13%)
+     - 1.09 mV (0.09%)
    * - Limit
      - 3% per rail
 
@@ -338,30 +339,56 @@ Clock-trunk report
 ------------------
 
 ``make clock-trunks`` writes the per-net report of the final layout to ``build/backend/reports/ihp-sg13g2/mrx_core/eco/6_clock_trunks.rpt``: every trunk net with its rule, its wire length on each layer, its narrowest width on each layer and its pin-access pieces, and one line for each piece of Metal2 or Metal3 wire that lies more than 2 um from a pin of the net.
-On the release layout:
+On the release 1.1 layout the report reads 418 trunk nets and no failure:
 
 ::
 
    Clock trunk nets of build/backend/results/ihp-sg13g2/mrx_core/eco/6_final.odb
-   656 trunk nets and 1575 leaf nets below clock ports clk_smp clk_host
-
-   net                                              rule         wire length by layer (um)                narrowest (um)               access
-   clk_host                                         clock_trunk  Metal3:6.7 Metal4:179.3 Metal5:102.7     Metal3:0.20 Metal4:0.40 Metal5:0.40 1
-   clk_smp                                          clock_trunk  Metal3:3.8 Metal4:77.3 Metal5:1412.2     Metal3:0.20 Metal4:0.40 Metal5:0.40 2
-   clk_smp_regs                                     clock_trunk  Metal2:1.1 Metal3:4.3                    Metal2:0.20 Metal3:0.20      1
+   418 trunk nets and 1482 leaf nets below clock ports clk_smp clk_host
    ...
-   FAIL clkfanout_net_19: wire on Metal2 2.10 um at (1444.22, 727.76)
-   FAIL clkfanout_net_19: wire on Metal2 5.46 um at (1444.22, 729.86)
-   FAIL clkfanout_net_19: wire on Metal3 3.84 um at (1319.90, 712.64)
+   418 clock trunk nets, 0 failures
 
-The rule is missed, so the trunks do not all meet the hand-off requirement (``signoff/pending``).
-No trunk wire on Metal4 or Metal5 is narrower than 0.40 um.
+Every trunk net lies on Metal4 and Metal5 at 0.40 um beyond its pin access. Release 1.0's tree missed the rule on 376 of 656 nets.
+
+Metal density
+-------------
+
+``make metal-density`` measures Metal1 to Metal5 on the final GDS over the die and over the kit's 800 um windows (``scripts/metal_density.py``). On release 1.1, without metal fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Die (%)
+     - Window min to max (%)
+     - Kit rule
+   * - Metal1
+     - 27.71
+     - 24.23 to 30.85
+     - M1.j at least 35, M1.k at most 60 over the die; M1Fil.h at least 25, M1Fil.k at most 75 per window
+   * - Metal2
+     - 15.77
+     - 10.60 to 21.67
+     - M2.j/M2.k 35 to 60; M2Fil.h/M2Fil.k 25 to 75
+   * - Metal3
+     - 19.29
+     - 14.03 to 25.77
+     - M3.j/M3.k 35 to 60; M3Fil.h/M3Fil.k 25 to 75
+   * - Metal4
+     - 15.76
+     - 7.38 to 23.93
+     - M4.j/M4.k 35 to 60; M4Fil.h/M4Fil.k 25 to 75
+   * - Metal5
+     - 9.37
+     - 4.82 to 14.05
+     - M5.j/M5.k 35 to 60; M5Fil.h/M5Fil.k 25 to 75
+
+Every layer is below the die minimum, and most windows below the window minimum, so the chip's fill must cover the block.
 
 Known limits
 ------------
 
-- The block is not signed off. Sign-off passes, but 376 of 656 clock trunk nets run partly on Metal2 and Metal3 beyond their pin access, so the hand-off's trunk rule is missed (``signoff/pending`` and the clock-trunk report above).
-- The block carries no metal fill. Its densities were 28.4% (Metal1), 15.8% (Metal2), 19.4% (Metal3), 15.9% (Metal4) and 9.7% (Metal5) against the kit's minimum of 35%, and Activ 32.7%, on the layout of ``runs/handoff_views.rst``; they were not measured again on the release layout, whose routing differs only in its ECO nets. The chip's fill must cover the block with the kit's own filler. The platform's fill rules reach only 22.8% to 31.1% on Metal1 to Metal5.
+- The block carries no metal fill; its densities are in the table above. The platform's fill rules reach only 22.8% to 31.1% on Metal1 to Metal5 (measured on an earlier layout).
 - The models carry no OCV and no slew dependence of their checks, as described above.
 - The LEF obstructs Metal1 to Metal5 over the whole block, so the chip cannot route those layers across it.
 - The IR figure assumes every TopMetal2 strap held at the supply along its length.

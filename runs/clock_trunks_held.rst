@@ -86,4 +86,4 @@ Signal route and its antenna rounds:
 The trunk report of the released database read 418 trunk nets and no failure, and so did the report after the first ECO round, which added 672 hold buffers, 311 SRAM output buffers and 24 weak-driver buffers and rerouted 1,368 nets with the trunks held.
 The whole route stage took about 21 minutes, the trunk route about 5 and the signal route about 15.
 
-The clean-checkout run of the flow and its sign-off are recorded in ``release_1_1.rst``.
+The clean-checkout run of the flow and its sign-off are recorded in ``release_1_1.rst``: after both ECO rounds the trunk report read 418 trunk nets and no failure, and sign-off's routing, DRC and LVS checks passed.

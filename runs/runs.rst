@@ -209,6 +209,24 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; DRC and LVS clean
      - 1,140,695 (cells)
      - ``release_1_0.rst``
+   * - release 1.1 hand build of the first scripted tree (e0f8a16, by hand)
+     - whole sign-off and own checks
+     - -0.048 (recovery, sign-off)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 418 nets
+     - 1,068,000 (cells)
+     - ``release_1_1.rst``
+   * - release 1.1: ``make signoff`` from a clean checkout of 19c04be, figures recorded in 2e7b8f3
+     - whole sign-off (SIGNOFF PASS, 30 checks), own checks and views
+     - +0.135 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 418 nets
+     - 1,068,018 (cells)
+     - ``release_1_1.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).

@@ -7,29 +7,32 @@ The block is one flat level on IHP SG13G2 with seven SRAM macros, taken to long-
 
 ![Routed mrx_core](runs/routed.png)
 
+![Clock trunks of mrx_core](runs/clock_trunks.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets, registers and records are in [doc/interface.rst](doc/interface.rst), the design review is [doc/design_review.rst](doc/design_review.rst) and the integration notes are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
 The RTL is frozen at commit 2163dc7 and the outline is fixed (`runs/rtl_freeze.rst`).
-Release 1.0 is the layout that `make signoff` built from a clean checkout of commit 43d3d8c, on eight threads in an empty build folder (`runs/release_1_0.rst`). Every figure below comes from that run and from the views built from its database. Later commits change only records and documents.
+Release 1.1 is the layout that `make signoff` built from a clean checkout of commit 19c04be, on eight threads in an empty build folder with the locked limits beside it, and signed off after its figures were recorded in commit 2e7b8f3 (`runs/release_1_1.rst` says how the run was made). Every figure below comes from that run. Later commits change only records and documents.
+Release 1.0 (`runs/release_1_0.rst`) can still be built with `make signoff` from a checkout of its commit 43d3d8c.
 Timing is at the aged slow corner (slow 1.08 V 125 C Liberty with cell delays times 1.08, maximum RC, 5% OCV, 250 ps uncertainty) for setup and at the fast corner for hold, in both modes, with sign-off's own extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 117.5 MHz (8.51 ns) at the aged slow corner | setup met in both modes at all corners, worst +0.572 ns (func, aged slow) | `slack` |
-| Hold | no violation at any corner | worst +0.092 ns (fast corner) | `slack` |
+| Clock | 117.5 MHz (8.51 ns) at the aged slow corner | setup met in both modes at all corners, worst +0.135 ns (recovery, func, aged slow); setup paths +0.841 ns | `slack` |
+| Hold | no violation at any corner | worst +0.061 ns (shift, fast corner); +0.076 ns in func | `slack` |
 | Point rate | one point every 64 cycles (1.84 M points/s) | `bench_point_cycles` = 64, every strobe interval 64 | bench run `workload` |
-| Size | about 31,000 cells (first estimate); locked limit 62,000 | 56,569 synthesized, 53,629 logic cells; 68,821 placed cells after the ECO (sign-off's count) | `size`, `placement` |
+| Size | about 31,000 cells (first estimate); locked limit 62,000 | 56,569 synthesized, 53,629 logic cells; 67,615 placed cells after the ECO (sign-off's count) | `size`, `placement` |
 | Outline | 3:2 at 52% starting utilization, fixed at RTL freeze | 2246.40 x 1504.44 um die (`die_area_um2` goal met), 52.1% at the floorplan | `goals`, `runs/rtl_freeze.rst` |
-| Port budgets and port registers | ADC 3.83 ns, LO 5.53 ns against the synthesizer's clock, host 8.0 ns; port registers within 0.5 ns of the mean | `sdc` 23 of 23, `clocks` 16 of 16, port-register skew 0.31 ns | `sdc`, `clocks` |
-| Clock insertion and skew | at most 2.7 ns and 0.6 ns, SRAM clock pins as sinks | 2.31 ns and 0.547 ns; LO registers 0.035 to 0.057 ns before the mean | `make clock-report` |
-| Clock trunks | every net above the final buffer level on Metal4 or Metal5 at 0.40 um | 376 of 656 trunk nets have Metal2 or Metal3 runs beyond pin access (longest 33.1 um), 5 have no wire beyond the pin reach (**miss**) | `make clock-trunks` |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, 3.22 m of wire, no open or short | `routing` |
+| Port budgets and port registers | ADC 3.83 ns, LO 5.53 ns against the synthesizer's clock, host 8.0 ns; port registers within 0.5 ns of the mean | `sdc` 23 of 23, `clocks` 16 of 16, port-register skew 0.27 ns | `sdc`, `clocks` |
+| Clock insertion and skew | at most 2.7 ns and 0.6 ns, SRAM clock pins as sinks | 1.670 ns and 0.561 ns (sign-off's `clocks`: 0.580 ns); LO registers 0.142 to 0.221 ns before the mean | `make clock-report` |
+| Clock trunks | every net above the final buffer level on Metal4 or Metal5 at 0.40 um | 418 trunk nets, 0 failures | `make clock-trunks` |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, 3.12 m of wire, no open or short | `routing` |
 | Antennas | none | none | `antenna` |
 | Transition | 0.9 ns on data, 0.45 ns on clock | none over at any corner in either mode | `electrical` |
 | Capacitance | Liberty's limits, 64 fF at the SRAM outputs | none over | `electrical` |
-| Static IR drop | at most 3% | 0.17% on VSS and 0.13% on VDD at 58.1 mW | `ir`, `power` |
+| Static IR drop | at most 3% | 0.10% and 0.09% at 42.35 mW (clock 9.12 mW) | `ir`, `power` |
 | DRC | clean, no waiver | clean (862 rules; density not run by sign-off) | `drc` |
 | LVS | clean | clean, SRAMs as the kit's black boxes | `lvs` |
 | Equivalence | final netlist equal to synthesis and RTL | `equiv` and `rtl` pass, 7,837 registers proved | `equiv`, `rtl` |
@@ -38,24 +41,22 @@ Timing is at the aged slow corner (slow 1.08 V 125 C Liberty with cell delays ti
 
 ## Status
 
-The design is **not signed off**. The whole sign-off that `make signoff` ran from a clean checkout of 43d3d8c gave **SIGNOFF PASS** (29 checks passed, none open). The project's own clock-trunk report fails, so the hand-off's rule that every clock trunk lies on Metal4 or Metal5 is missed. It has had three different attempts and stays in `signoff/pending` with its figure. The other own checks pass.
+The design is **signed off** as release 1.1. `make signoff` from a clean checkout of 19c04be, with the recorded figures of 2e7b8f3, gave **SIGNOFF PASS** (30 checks passed, `lock` included) and every own check passed, the clock-trunk report included; `make` ended with status 0. `signoff/pending` is empty.
 
 Closed:
-- Specification, interface, design review with both rounds of cases, integration notes, and a bit-exact Python reference model with its tests.
+- Specification, interface, design review (with the clock structure's cases C1 to C4 and K1 to K6), integration notes, and a bit-exact Python reference model with its tests.
 - All RTL at full size with `ITERATIONS` = 12, frozen, with the outline fixed from its synthesis.
 - The self-checking testbench of twelve runs, written from the specification. In CI: lock, design, bench, coverage and mutants.
-- Scan in eight chains stitched by placement, the clock tree with the trunk rule, global and detailed routing on Metal1 to Metal5, antenna repair, fill cells, GDS and a scripted ECO stage in two rounds, all from `make`, with `make signoff` run end to end from a clean checkout.
-- DRC and LVS clean: every cell row is split around every macro (`flow/cut_macro_rows.tcl`).
-- Slew and capacitance: every SRAM output that reaches over 40 um gets a buffer at its pin, the test pin trees are repaired with their wires, and every register or small cell whose net still reads over 80% of the slew limit on the extraction gets a buf_8 beside it (`runs/eco_third.rst`, `runs/eco_fourth.rst`).
-- Setup and hold met in both modes at all three corners.
-- The sweep-end mutant is caught by an abort during the first read of a sweep. The SRAM capture registers' reset, which no port can show, is checked in the four-state run (`doc/plan.rst`, last section).
-- The hand-off views of the release layout (`make flow-views`), read back by OpenSTA, OpenROAD and KLayout (`make views-check`, `runs/release_1_0.rst`).
-- The project's own checks, run on the release layout (below) and each seen to fail on a bad input.
+- Scan in eight chains stitched by placement; both clock trees built by script (`flow/clock_tree.tcl`: feeder, centre-line tree, taps, ribs, channel branch, clusters, gate branches, the LO branch, 418 trunk nets with the rule); the trunks routed first and alone on Metal4 and Metal5 and held through the signal route and both ECO routes (`flow/route_trunks.tcl`, `flow/trunk_hold.py`); antenna repair, fill cells, GDS and a two-round ECO, all from `make`.
+- DRC and LVS clean, setup and hold met in both modes at all three corners, no slew, capacitance or fanout pin over.
+- The clock-trunk rule of the hand-off: every trunk net on Metal4 or Metal5 at 0.40 um (`runs/release_1_1.rst`; release 1.0 missed it on 376 of 656 nets).
+- The hand-off views (`make flow-views`) of release 1.1.
 
-Open:
-- The clock-trunk report: 376 of 656 trunk nets have Metal2 or Metal3 runs beyond pin access (865 pieces, 3,423 um in all, longest 33.1 um), and 5 clock-gate nets have no wire beyond the pin reach because their pins are joined within it. The detailed router takes its layer range from the block, treats the global router's Metal4 and Metal5 guides as soft, and rips up trunks with their neighbours. Three different attempts missed (`runs/clock_trunks_attempt1.rst` to `attempt3.rst`): the trunks rerouted alone on Metal4 and Metal5 after the signal nets did not converge, a clean-up route after it gave no result, and trunks routed before the signal nets came back with twice the lower-layer wire when free and left 620 spacing violations when held as special nets.
-- The clock tree is an H-tree of 656 trunk nets, where the plan has one trunk along the centre line.
-- Metal density: the block carries no metal fill, and its Metal1 to Metal5 densities are below the kit's 35%, which the chip's fill must make up (`doc/integration.rst`).
+Open and weaknesses:
+- `make views-check` was not run on release 1.1's views; the read-back and model figures in `doc/integration.rst` are from release 1.0.
+- Skew margin is small: 0.580 ns in sign-off's `clocks` and 0.561 ns in the own report against 0.6 ns, because the clk_smp reset launcher is clocked early to meet its recovery check (+0.135 ns). The reset tree itself is a chain of small buffers from placement.
+- Clock gates' finals and clusters are grouped by position only: the tracker's capture-gate cluster driver sits across an SRAM and moved 104 um in legalization.
+- Metal density: the block carries no metal fill; Metal1 to Metal5 are at 9.4% to 27.7% of the die against the kit's 35% minimum, which the chip's fill must make up (`doc/integration.rst`).
 - Paths longer than the plan's 6.5 ns budget were not split before the freeze (`runs/rtl_freeze.rst`). None binds after routing.
 - The plan SRAM capture register's reset mutant still survives in the mutant run; the four-state check covers the reset value instead.
 - The LO port budget is written against `clk_smp` with the synthesizer's 2.0 ns clock delay folded in, so the optional virtual clock `clk_lo` of the limits matches no clock (a note of the `sdc` check, which passes).
@@ -69,8 +70,9 @@ The design is one flat level, so no timing across a hierarchy is needed.
 |---|---|---|
 | `make four-state` (`scripts/four_state_check.py`) | Icarus with four-state logic: no control output unknown after reset, SRAM capture registers cleared by reset | pass: 2,904 samples of every output, no control output unknown after reset, every SRAM capture register cleared in each of 3 resets |
 | `make scan-shift` (`scripts/scan_shift_check.py`) | a shift simulation through all eight chains of the final netlist | pass: chains of 1,028 (six), 1,026 and 643 flops, 300 bits each, no mismatch |
-| `make clock-report` (`scripts/clock_report.tcl`) | insertion delay at most 2.7 ns and skew at most 0.6 ns with the SRAM clock pins as sinks, LO registers at or before the mean arrival, 52% utilization at the floorplan | pass: 2.31 ns, 0.547 ns, LO registers 0.035 ns before the mean, 52.1% |
-| `make clock-trunks` (`scripts/clock_trunk_report.py`) | every clock net above the final buffer level on Metal4 or Metal5 at 0.40 um, per net | **fail**: 376 of 656 trunk nets have Metal2 or Metal3 runs beyond pin access (longest 33.1 um), 5 have no wire beyond the pin reach |
+| `make clock-report` (`scripts/clock_report.tcl`) | insertion delay at most 2.7 ns and skew at most 0.6 ns with the SRAM clock pins as sinks, LO registers at or before the mean arrival, 52% utilization at the floorplan | pass: 1.670 ns, 0.561 ns, LO registers 0.142 ns before the mean, 52.09% |
+| `make clock-trunks` (`scripts/clock_trunk_report.py`) | every clock net above the final buffer level on Metal4 or Metal5 at 0.40 um, per net | pass: 418 trunk nets, 0 failures |
+| `make metal-density` (`scripts/metal_density.py`) | Metal1 to Metal5 density of the final GDS over the die and 800 um windows, beside the kit's rules | measured: 27.71%, 15.77%, 19.29%, 15.76%, 9.37% of the die, below the 35% minimum (no fill) |
 | `make macro-reset-check` | SRAM inputs held by registers that reset synchronously | pass: 468 flops drive the 7 SRAMs' enables, addresses and data |
 | `scripts/check_floorplan.py` (in `make test`) | outline, macros, keep-outs, rows, LO registers, pins and scan chains | pass on the legalized placement of the release run and in CI |
 | `make checks-bad-input`, `make check-cases` | each check above fails on a planted fault | passed |
@@ -94,8 +96,8 @@ It takes about 15 to 20 minutes on 8 threads.
 | `make flow-eco` | the ECO in two rounds on the final database, each with its own final report and GDS |
 | `make flow-views` | the hand-off views in `build/backend/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, kit scripts) |
 | `make views-check`, `make views-check-bad-input` | reads the views back in OpenSTA, OpenROAD and KLayout against the sign-off run |
-| `make signoff` | rebuilds the layout from a clean checkout, then the whole `signoff run` and the own checks (about two and a half hours on eight threads) |
-| `make picture` | `runs/placed.png` and `runs/routed.png` |
+| `make signoff` | rebuilds the layout from a clean checkout, then the whole `signoff run` and the own checks (about four hours on eight threads for release 1.1: 2 h 24 min to the ECO's end, 1 h 37 min for the sign-off run and own checks) |
+| `make picture` | `runs/placed.png`, `runs/routed.png` and `runs/clock_trunks.png` (the clock trunks alone) |
 
 `build/` holds every result and is never committed.
 Before each build, `scripts/restore_dates.py` gives files whose content has not changed since the last build their recorded dates, so a fresh checkout redoes only the stages whose inputs changed.
