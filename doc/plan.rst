@@ -342,20 +342,23 @@ A gate stays where placement put it, among its registers and near its enable log
 Its registers get finals of their own as above.
 A gate with up to eight finals feeds them from that buffer, and the gate sits at level 5, on a gate tap (level 4) that gathers up to eight such gates.
 A larger gate feeds its finals through clusters (level 6), and the gate sits at level 4.
-A gate's finals and clusters are grouped by position alone, so a cluster of a gate whose registers lie on both sides of an SRAM, such as the tracker's capture gate, reaches across it on Metal5, the one layer that crosses the macros.
+A gate's registers are grouped into finals, and its finals into clusters, by the rib that they reach, as the free registers are, so no cluster of a gate whose registers lie on both sides of an SRAM, such as the tracker's capture gate, is fed across it.
+Where that grouping would give a gate's buffer more than eight clusters, the groups of neighbouring ribs along the centre line are merged, first where a merge saves a cluster, since such ribs meet on the centre line without crossing a macro.
+The grouping changes which registers share a final, never the depth, and a cell whose centre falls inside a macro keep-out moves to the nearest edge of the keep-out.
+Gate taps gather small gates by rib in the same way.
 Gate taps and larger gates join the nearest level-3 net with room within 600 um (the output of a level-2 buffer, which already carries two taps).
 The rest are grouped by eights behind level-3 gate buffers at their centres, which join the nearest level-2 net (the output of a level-1 buffer or of the channel's level-1 buffer) with room.
 The gates are clocked about 0.8 ns before their registers, which takes that much from the enable paths. Timing repair after the tree sees it, and sign-off's setup check covers every gate's enable pin.
 A gated register is thus eight levels from the port, as a free one is.
 
-LO registers and reset launchers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+LO registers
+~~~~~~~~~~~~
 
 The 77 registers at the LO ports are fixed in the north-east corner at floorplan.
 Their finals are one level early (level 6), under cluster drivers at level 5 that hang on the tap nearest them.
 The saved stage, the rib driver's 0.24 ns, keeps them before the mean arrival, which sets the LO port budget.
-The two registers that launch resets into the clk_smp domain, the last stages of the domain's own reset synchronizer and of the clk_host reset's synchronizer into it, are found by tracing a register's reset pin back to register outputs.
-Their reset reaches every register of the domain through about 8 ns of buffers, so its recovery check binds at the aged slow corner (0.05 ns short with these registers on the ribs). Each gets a final of its own straight on the rib that it reaches, one level early, which gives the recovery path about 0.15 ns. Finals of their own straight on the taps, two levels early, and cluster drivers of their own on the taps both put them more than 0.6 ns before the latest sink, over the skew limit.
+The two registers that capture ``lo_lock`` and ``lo_step_ack`` stand with them and share their level.
+Every other clk_smp register, the reset launchers included, is eight levels from the port.
 
 clk_host
 ~~~~~~~~
@@ -463,6 +466,121 @@ The ECO never resizes, buffers or reroutes a trunk net, and its hold repair stay
 
 Scan shift uses the same trees from the same ports, and the clock gates' test enable is ``scan_en``, so the structure is the same in both modes.
 
+Reset distribution
+------------------
+
+Each domain's reset leaves the last stage of its ``reset_sync`` (the launcher) and is carried to the reset pins by a designed tree, built by ``flow/reset_tree.tcl`` in the clock-tree step.
+The launchers are clocked at the common level with every other register.
+Placement's repair buffers a reset net of several thousand pins as chains of small buffers, about 7 ns at the aged slow corner, so the step first takes those buffers out of every net that reaches more than eight ``RESET_B`` pins through buffers alone.
+Three nets qualify in this design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Reset pins
+     - Tree
+   * - ``smp_rst_n``
+     - bypass mux of ``u_smp_reset``
+     - 6,074
+     - domain tree from the midpoint, seven buffers to every pin
+   * - ``host_fifo_rst_n``
+     - reset gate of the clk_host FIFO halves
+     - 120
+     - local tree, two buffers
+   * - ``smp_fifo_rst_n``
+     - reset gate of the clk_smp FIFO halves
+     - 86
+     - local tree, two buffers
+
+Launchers and their place
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The launcher of ``smp_rst_n`` is found by tracing the net back through logic to a register (``u_smp_reset/sync_chain[7]``).
+Every cell of its synchronizer (the eight stages, their tie cells and the bypass mux) is placed at the midpoint of the centre line, 12 um north of it and 30 um west of the clock root, where the tree starts, and fixed there.
+The wire from ``rst_smp_n`` on the south edge to the first stage is asynchronous and needs no balance.
+The clk_host synchronizer and the two cross-domain synchronizers stay where placement puts them, among the host-side logic at the east edge, which is the middle of the clk_host registers.
+The gates that combine both domains' resets for the FIFO halves are loads of the nets that feed them, and their outputs get local trees.
+
+Domain tree
+~~~~~~~~~~~
+
+The tree of ``smp_rst_n`` follows the clock's skeleton, 12 um beside the clock's cells: a root buffer (level 0) at the midpoint, buffers along the centre line to the eight taps and down the gap to the two channel taps (levels 1 to 3), one driver per rib beside its tap (level 4), clusters on the rib (level 5) and finals among the pins (level 6).
+Every reset pin goes to the rib that it reaches by the shortest route with no leg across a macro keep-out, as the clock's registers do, and the ribs are balanced at 512 pins each.
+Finals group eight pins by position with no spread limit, since the 0.9 ns data transition limit leaves room for long finals and a spread limit gave a rib more than eight clusters.
+Each pin is thus seven buffers from the mux, and each net drives at most eight pins.
+Logic inputs on a reset net, such as the gate of a FIFO half's reset, hang on the root's net, because their path still has a local tree and, for the crossing into clk_host, a 4.0 ns delay limit to go.
+A local tree is built from its gate as placed: finals among its pins (grouped by rib), then clusters above them until the gate drives eight loads or fewer.
+Root, centre-line buffers and taps are buf_16, rib drivers and clusters buf_8 (buf_16 over 400 um), finals buf_4 (buf_8 over 80 um).
+The tree's nets are signal nets on the default rule, routed with the signal nets on Metal2 to Metal5, and never on a trunk's track, since the trunks are held with their spacing during that route.
+After legalization every cell of the trees and the synchronizer is fixed, and the nets and cells are set do-not-touch, so that timing repair after the tree, at global route and in the ECO leaves them as built.
+``scripts/reset_report.tcl`` lists each reset net's depth, the worst transition at a reset pin and each domain's recovery and removal slack, and fails when a net with more than eight pins reaches them through differing numbers of buffers.
+
+Budgets
+~~~~~~~
+
+Stage delays of the domain tree, read on the clock-tree step's database (placement estimates, aged slow corner; the worst path on the fast corner at global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Slow
+     - Fast
+   * - launcher clock to output
+     - sdfrbpq_1
+     - 0.42 ns
+     - 0.15 ns
+   * - bypass mux (two nand2)
+     - nand2_2
+     - 0.22 ns
+     - 0.08 ns
+   * - root
+     - buf_16
+     - 0.21 ns
+     - 0.07 ns
+   * - level 1
+     - buf_16
+     - 0.28 ns
+     - 0.08 ns
+   * - level 2
+     - buf_16
+     - 0.18 ns
+     - 0.06 ns
+   * - tap
+     - buf_16
+     - 0.13 ns
+     - 0.05 ns
+   * - rib driver
+     - buf_8
+     - 0.16 ns
+     - 0.05 ns
+   * - cluster
+     - buf_8
+     - 0.19 ns
+     - 0.05 ns
+   * - final
+     - buf_4
+     - 0.26 ns
+     - 0.07 ns
+   * - total from the launcher's clock pin
+     -
+     - 2.05 ns
+     - 0.66 ns
+
+Recovery at the aged slow corner allows 8.51 ns less 0.25 ns of uncertainty, about 0.23 ns of recovery time and the skew between launcher and capture (within 0.6 ns), about 7.4 ns, so a tree of about 2 ns leaves over 4 ns of slack and recovery no longer binds.
+The FIFO halves' pins take the domain tree's root, the combining gate and a local tree, about 2.5 ns after the launcher's output.
+Removal at the fast corner needs about 0.07 ns plus the skew, and the shortest path from a launcher's clock pin to a reset pin takes about 0.7 ns, so removal holds with about 0.6 ns to spare.
+The clk_host reset reaches its 120 pins through its gate and a two-level local tree, about 2.2 ns after the launcher's output, against a 20 ns period.
+
+Scan shift
+~~~~~~~~~~
+
+In shift ``scan_mode`` selects ``rst_smp_n`` and ``rst_host_n`` through the synchronizers' bypass muxes, so the trees are driven from the ports and timed as input paths.
+From ``rst_smp_n`` on the south edge the path runs about 750 um to the mux at the midpoint and then the seven buffers, about 3 ns at the aged slow corner against the 50 ns shift period and the 10 ns input budget of the shift mode.
+
 Power grid
 ----------
 
@@ -518,12 +636,25 @@ Mutants that the ports cannot show
 ----------------------------------
 
 Each SRAM wrapper's capture register (``rd_data``) is cleared by the clk_smp reset, as the macro's input registers are.
-No port shows that value.
-The sequencer takes a plan or counts word only in the cycle in which the wrapper's ``rd_valid`` is high, and ``rd_valid`` rises at the edge that loads the capture register.
-The tracker uses its correction and history words only after the reads of its point have returned them, which an assertion in ``phase_tracker`` checks.
-The reads in flight and their valid flags are cleared by the same reset, so every word that reaches the datapath was captured after the last reset.
+No port shows that value, so the mutant that removes the clear in ``u_plan_ram`` passes every run of the testbench.
+The mutant analysis cannot prove it equivalent within its time limit, and it is left as a survivor (number 6 of the draw over all modules).
 
-A mutant that removes the clear (for example in ``u_plan_ram``) therefore passes every run of the testbench, and the mutant analysis cannot prove it equivalent within its time limit, so it is left as a survivor.
-We check the clear in the four-state simulation instead.
+The cleared value never reaches a port, for these reasons:
+
+- The sequencer is the only reader of ``u_plan_ram.rd_data``. It loads the word into its next-point words only in a cycle in which it is waiting for a plan read and ``rd_valid`` is high.
+- ``rd_valid`` is loaded from ``capture_due`` at the same edge at which ``capture_due`` loads the capture register, so it is high for exactly the one cycle after each capture. In that cycle the register holds the word just captured, with or without the clear.
+- ``read_launched``, ``capture_due``, ``rd_valid`` and the sequencer's wait flags are cleared by the same ``smp_rst_n`` as the capture register. A read cut by the reset is therefore never taken, and after the release ``rd_valid`` stays low until a new read has been captured. The word held from before the reset is overwritten at that capture.
+- The next-point words are the only path from a plan word to the LO port (``lo_tune_in``, ``lo_tune_lo``) and to the NCOs, and so to the records. No register reply carries a plan word, and the packet interface has no table read.
+- ``scan_mode`` bypasses the reset synchronizer and disables the macro. The wrapper and the sequencer still share one reset, and ``scan_out`` is not driven from the capture register in the RTL.
+
+The correction and history wrappers are read only by the tracker, which uses their words only after the reads of its point have returned them. An assertion in ``phase_tracker`` checks this.
+
+The ``resets`` run holds the nearest case that the specification defines.
+A clk_smp reset falls between the macro access and the capture of the plan and counts read of entry 4, in cycle 3 of point 3, and ``CONTROL.RUN`` is written in the first ``clk_host`` cycle after the release.
+The tables keep their contents through the reset, so the sweep that follows must start at point 0 with entry 0's words, and the testbench checks those words at the LO port and the records of points 0 and 1 against the model.
+With the clear removed, the capture register keeps entry 3's word through this reset, and entry 0's word replaces it before ``rd_valid`` rises, so the mutant passes this case as well.
+A wrapper whose ``read_launched`` keeps its value through the reset fails the case, at the wrapper's access check.
+
+The clear itself is checked in the four-state simulation.
 Late in each clk_smp reset, ``tests/four_state_tb.sv`` reads every capture register by hierarchical reference and fails unless it is zero.
 Without the clear, ``u_plan_ram.rd_data`` is unknown at the power-up reset and keeps an earlier word through the later ones.

@@ -932,6 +932,29 @@ def case_resets():
     case.read(model.REGISTER_DROPPED, source=SOURCE_DROPPED)
     case.read(model.REGISTER_STATUS, mask=0x0000_FFFF)
     case.wait_replies()
+
+    # Clock-domain reset between the macro access and the capture of the plan and counts read of entry 4, in
+    # cycle 3 of point 3. The domain enters reset 8 clk_smp edges after rst_smp_n falls, and with the bench's
+    # clock phases the fall comes 103 edges after the strobe of point 2.
+    def smp_reset_in_plan_read():
+        case.wait_smp(point_cycles - 10)
+        case.command(COMMAND_SMP_RESET, 0)
+        case.wait_host(20)
+        case.command(COMMAND_SMP_RESET, 1)
+
+    case.start()
+    case.sweep(plain_tones, started=True, events={2: [smp_reset_in_plan_read]})
+    case.segment += 1
+    case.receiver.reset()
+    case.step_count = 0
+    case.pending_acks = []
+
+    # A start in the first cycle after release reads entry 0 again, with LAST_POINT back at 511
+    case.start()
+    case.sweep(plain_tones, started=True, abort_at=1, abort_delay=10, abort_exact=True)
+    case.read(model.REGISTER_STATUS, mask=0x0000_FFFF)
+    case.read(model.REGISTER_LAST_POINT)
+    case.wait_replies()
     case.finish()
     return case
 
