@@ -36,18 +36,19 @@ test: model-test function ci-flow
 
 # LAYOUT PICTURES
 # runs/placed.png is drawn from the placed database, runs/routed.png from the final GDS and runs/clock_trunks.png
-# from the final database's trunk wires, and all three are committed.
+# and runs/reset_tree.png from the final database's trunk and reset tree wires, and all four are committed.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 picture:
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(ORFS_RESULTS)/3_place.odb --png runs/placed.png
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $(ECO_RESULTS)/6_final.gds --png runs/routed.png
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(ECO_RESULTS)/6_final.odb --png runs/clock_trunks.png --trunks
+	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(ECO_RESULTS)/6_final.odb --png runs/reset_tree.png --resets
 
 # SIGN-OFF
 # The whole sign-off reads the ECO stage's database, and the project's own checks run on the same layout.
 # Every part runs, and the target fails afterwards if any part failed.
-OWN_CHECKS = clock-report clock-trunks metal-density four-state scan-shift macro-reset-check checks-bad-input metal-density-bad-input
+OWN_CHECKS = clock-report reset-report clock-trunks metal-density four-state scan-shift macro-reset-check checks-bad-input metal-density-bad-input
 
 signoff: $(ECO_RESULTS)/6_final.gds kit
 	rm -f build/signoff_failed

@@ -21,7 +21,7 @@ $(BACKEND_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_place.odb
 	cp $< $@
 
 # The clock structure is built by script in place of the tree builder, and timing is repaired once it stands.
-$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb flow/clock_tree.tcl flow/clock_wire.tcl flow/release_test_pins.tcl \
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb flow/clock_tree.tcl flow/tree_skeleton.tcl flow/reset_tree.tcl flow/clock_wire.tcl flow/release_test_pins.tcl \
                               flow/stage_timing.tcl $(BACKEND_SOURCES)
 	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) run RUN_SCRIPT=$(abspath flow/clock_tree.tcl) RUN_LOG_NAME_STEM=4_1_cts
 	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-4_cts
@@ -31,12 +31,13 @@ flow-cts: $(BACKEND_RESULTS)/4_cts.odb
 # ROUTING
 # The clock is judged at global route, where the trunk has its layers. Placement estimates use one wire model
 # for every clock net and read the insertion delay about 0.4 ns high.
-$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/global_route_setup.tcl
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/global_route_setup.tcl scripts/reset_report.tcl
 	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-5_1_grt
 	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
 	  RUN_LOG_NAME_STEM=5_clock_report CLOCK_DB=$@ CLOCK_SPEF= CLOCK_ESTIMATE=global_routing \
 	  PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc) SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb \
 	  CLOCK_REPORT=$(BACKEND_REPORTS)/5_clock_report.rpt
+	$(foreach corner,$(RESET_CORNERS),$(call reset_report,$@,,global_routing,$(corner),func,$(BACKEND_REPORTS)/5_reset_func_$(corner).rpt) &&) true
 
 # The trunks are routed first and alone on Metal4 and Metal5, held as fixed metal with the rule's spacing
 # through the signal route, and released as routed nets. Each route runs in a session of its own, because a
@@ -105,6 +106,23 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_FIRST_RESULTS)/6_final.gds $(ECO_SOURCES)
 	$(call eco_round,$(ECO_VARIANT),$(ECO_FIRST_RESULTS))
 
 flow-eco: $(ECO_RESULTS)/6_final.gds
+
+# RESET REPORTS
+# Recovery and removal of both domains, and the depth and transition of the reset trees, one corner and mode
+# a session: database, SPEF, estimate without one, corner, mode and the report's name.
+RESET_CORNERS = slow_1p08V_125C_aged fast_1p32V_m40C
+define reset_report
+PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RESET_DB=$(1) RESET_SPEF=$(2) RESET_ESTIMATE=$(3) RESET_CORNER=$(4) \
+  RESET_LIBS="$(VIEWS_LIBS_$(4))" RESET_MODE=$(5) RESET_SDC=constraints/mrx_core_$(5).sdc RESET_REPORT=$(6) \
+  openroad -exit -no_splash -threads 4 scripts/reset_report.tcl
+endef
+
+.PHONY: reset-report
+
+reset-report: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_REPORTS)
+	$(foreach mode,func shift,$(foreach corner,$(RESET_CORNERS),$(call reset_report,$(ECO_RESULTS)/6_final.odb,\
+	  $(ECO_RESULTS)/6_final.spef,,$(corner),$(mode),$(ECO_REPORTS)/6_reset_$(mode)_$(corner).rpt) &&)) true
 
 # CLOCK REPORTS
 # Insertion delay, skew and utilization, and the trunk rule, are read from the final database with its

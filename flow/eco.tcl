@@ -110,7 +110,7 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
   foreach iterm [$net getITerms] {

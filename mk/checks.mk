@@ -19,7 +19,9 @@ macro-reset-check:
 
 # OWN CHECKS ON BAD INPUT
 # Each check must fail here, with the message that names the planted fault. The clock report is given a
-# database without a tree and the trunk report one without detailed wires.
+# database without a tree, an exclusion that matches no sink and a tree with one SRAM clock pin moved a level
+# up. The reset report is given the placed database, whose reset still runs through placement's buffer chains,
+# and the trunk report a database without detailed wires.
 checks-bad-input:
 	@test -n "$(SCAN_ODB)" || { echo "checks-bad-input: no database from placement or later"; exit 1; }
 	rm -rf $(CHECKS_BUILD)/bad_rtl
@@ -50,6 +52,29 @@ checks-bad-input:
 	  PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc) SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb \
 	  CLOCK_REPORT=$(abspath $(CHECKS_BUILD))/clock_report_untreed.rpt > $(CHECKS_BUILD)/clock_report_bad.log 2>&1
 	grep -q "clk_smp drives [0-9]* pins with no tree between" $(CHECKS_BUILD)/clock_report_bad.log
+	! $(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=clock_report_unmatched CLOCK_DB=$(BACKEND_RESULTS)/4_cts.odb CLOCK_SPEF= \
+	  CLOCK_EXCLUDE='no_such_register/*' \
+	  PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc) SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb \
+	  CLOCK_REPORT=$(abspath $(CHECKS_BUILD))/clock_report_unmatched.rpt > $(CHECKS_BUILD)/clock_report_unmatched.log 2>&1
+	grep -q "CLOCK_EXCLUDE pattern no_such_register/\* matches no clock sink" $(CHECKS_BUILD)/clock_report_unmatched.log
+	printf '%s\n' 'read_db $(BACKEND_RESULTS)/4_cts.odb' \
+	  'set pin [[[ord::get_db_block] findInst u_plan_ram/u_macro] findITerm A_CLK]' \
+	  'foreach term [[$$pin getNet] getITerms] {if {[$$term isOutputSignal]} {set final [$$term getInst]}}' \
+	  '$$pin disconnect' \
+	  '$$pin connect [[$$final findITerm A] getNet]' \
+	  'write_db $(abspath $(CHECKS_BUILD))/clock_moved_sink.odb' > $(CHECKS_BUILD)/clock_moved_sink.tcl
+	openroad -exit -no_splash $(CHECKS_BUILD)/clock_moved_sink.tcl > $(CHECKS_BUILD)/clock_moved_sink.log 2>&1
+	! $(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=clock_report_moved_sink CLOCK_DB=$(abspath $(CHECKS_BUILD))/clock_moved_sink.odb \
+	  CLOCK_SPEF= CLOCK_EXCLUDE= \
+	  PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc) SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb \
+	  CLOCK_REPORT=$(abspath $(CHECKS_BUILD))/clock_report_moved_sink.rpt > $(CHECKS_BUILD)/clock_report_moved_sink.log 2>&1
+	grep -q "FAIL SRAM clock pins: 1 pin at [0-9]* stages, where the other clk_smp sinks have [0-9]* (e.g. u_plan_ram/u_macro/A_CLK)" \
+	  $(CHECKS_BUILD)/clock_report_moved_sink.log
+	! $(call reset_report,$(BACKEND_RESULTS)/3_place.odb,,placement,slow_1p08V_125C_aged,func,\
+	  $(abspath $(CHECKS_BUILD))/reset_report_placed.rpt) > $(CHECKS_BUILD)/reset_report_placed.log 2>&1
+	grep -q "FAIL reset net smp_rst_n reaches its pins through [0-9]* to [0-9]* buffers" $(CHECKS_BUILD)/reset_report_placed.log
 	! $(TRUNK_REPORT) --odb $(BACKEND_RESULTS)/5_1_grt.odb --report $(CHECKS_BUILD)/clock_trunks_unrouted.rpt \
 	  > $(CHECKS_BUILD)/clock_trunks_bad.log 2>&1
 	grep -q "FAIL clk_smp: no wire" $(CHECKS_BUILD)/clock_trunks_bad.log

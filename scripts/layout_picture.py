@@ -20,6 +20,7 @@ MACRO = (40, 40, 40)
 BACKGROUND = (255, 255, 255)
 TRUNK_MACRO = (210, 210, 210)
 LAYER_COLOURS = {"Metal4": (40, 90, 220), "Metal5": (220, 40, 40)}
+RESET_COLOURS = {"Metal2": (40, 160, 90), "Metal3": (230, 150, 30), "Metal4": (40, 90, 220), "Metal5": (220, 40, 40)}
 LOWER_LAYER = (0, 0, 0)
 
 
@@ -41,7 +42,9 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--trunks", action="store_true", help="draw the clock trunk nets' wires over the macros instead of the cells")
+parser.add_argument("--resets", action="store_true", help="draw the designed reset trees' wires over the macros instead of the cells")
 arguments = parser.parse_args()
+wires_only = arguments.trunks or arguments.resets
 
 database = odb.dbDatabase.create()
 odb.read_db(database, arguments.odb)
@@ -70,13 +73,26 @@ for instance in block.getInsts():
         continue
     master = instance.getMaster()
     if master.isBlock():
-        paint(instance.getBBox(), TRUNK_MACRO if arguments.trunks else MACRO)
+        paint(instance.getBBox(), TRUNK_MACRO if wires_only else MACRO)
         continue
-    if arguments.trunks or master.isFiller() or master.getName().startswith("sg13g2_fill"):
+    if wires_only or master.isFiller() or master.getName().startswith("sg13g2_fill"):
         continue
     unit = instance.getName().replace(".", "/").split("/")[0]
     paint(instance.getBBox(), UNIT_COLOURS.get(unit, OTHER))
     placed += 1
+
+
+
+def paint_wires(net, colours):
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            if not piece.shape.isVia():
+                paint(piece.shape, colours.get(piece.shape.getTechLayer().getName(), LOWER_LAYER))
+
 
 # CLOCK TRUNKS
 # Wires of every net with the trunk rule, coloured by layer, so that lower-layer pieces stand out.
@@ -87,14 +103,19 @@ if arguments.trunks:
         if rule is None or rule.getName() != "clock_trunk" or net.getWire() is None:
             continue
         trunks += 1
-        paths = odb.dbWirePathItr()
-        paths.begin(net.getWire())
-        path = odb.dbWirePath()
-        piece = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(piece):
-                if not piece.shape.isVia():
-                    paint(piece.shape, LAYER_COLOURS.get(piece.shape.getTechLayer().getName(), LOWER_LAYER))
+        paint_wires(net, LAYER_COLOURS)
+
+# RESET TREES
+# The reset trees are the signal nets held do-not-touch from the clock-tree step on.
+resets = 0
+if arguments.resets:
+    for net in block.getNets():
+        if net.getSigType() != "SIGNAL" or not net.isDoNotTouch() or net.getWire() is None:
+            continue
+        resets += 1
+        paint_wires(net, RESET_COLOURS)
+    if resets == 0:
+        raise SystemExit(f"no routed reset tree net in {arguments.odb}")
 
 # OUTLINE
 for x in range(width):
@@ -105,7 +126,9 @@ for y in range(height):
     pixels[(y * width + width - 1) * 3:(y * width + width - 1) * 3 + 3] = bytes(MACRO)
 
 write_png(arguments.png, width, height, pixels)
-if arguments.trunks:
+if arguments.resets:
+    print(f"reset picture: {resets} reset tree nets of {arguments.odb} in {arguments.png}, {width} x {height}")
+elif arguments.trunks:
     print(f"trunk picture: {trunks} trunk nets of {arguments.odb} in {arguments.png}, {width} x {height}")
 else:
     print(f"layout picture: {placed} cells of {arguments.odb} in {arguments.png}, {width} x {height}")
