@@ -209,3 +209,93 @@ A second reading of the rewritten section, from the requirements and the plan al
 
 The second reading also worked through, without finding a fault, the stage chain against the aged slow Liberty (about 1.5 ns, every transition under 0.17 ns), the loads and wire RC of each stage, the fanout of every level, the ribs' reach and the centre line against the floorplan, the channel branch, the depth of free and gated registers, the LO registers' window (0.23 to 0.30 ns before the mean), the clk_host tree, the trunk rule and the obstructions' margin against the LEF, the insertion delay, scan shift and the switched clock capacitance.
 It did not check fast-corner arrivals or hold, the SRAM clock pins' capacitance, or the register count of each rib, since those need files beyond the requirements, the plan and the standard-cell Liberty.
+
+Reset distribution review
+-------------------------
+
+From release 1.2 each domain's reset is carried by a designed tree and the launchers are clocked at the common level, which changes the reset architecture, so the change was reviewed in the same way.
+A first reading of the plan's new section found D1 to D3, which were settled in the plan before the tree was built.
+A second reading of the written section, from the requirements and the plan alone, found the cases E1 onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A fallback that copies the synchronizer's last stage onto the strips samples a stage that can be metastable. When ``rst_smp_n`` rises inside the first stage's recovery window, near copies can see the settled level at one edge and far copies, two buffer levels away, at the next, or two copies can read one metastable level differently, so the domain leaves reset over two cycles. Simulation and equivalence cannot show it.
+     - serious (fallback only)
+     - If the fallback is taken, the synchronizer stays whole and the copies are one plain stage after its settled output, each with its own scan bypass, all released one cycle later, and the specification states the new release cycle.
+     - The fallback was not taken: the designed tree gives +4.86 ns of recovery at global route with the launchers at the common level (``runs/reset_tree.rst``). The crossing check on both reset ports stays in sign-off's ``crossings``.
+   * - D2
+     - Read as adding a level, grouping gated registers like free ones puts a gated register ten stages from the port against eight for a free one, about 0.45 ns later, and skew near 0.9 ns.
+     - serious
+     - Grouping changes which registers share a final, never the depth. Every register keeps its release 1.1 stage count, and a gate branch needs no level that a free branch lacks.
+     - Clock report at the clock tree and on the release layout: the stage count from the port to every sink by class (every clk_smp sink eight, the LO registers seven, every clk_host sink five), and the arrival of gated against free registers (``runs/reset_tree.rst``, ``runs/release_1_2.rst``).
+   * - D3
+     - The skew saving compared 0.455 ns at global route with 0.580 ns at sign-off. The gap mixes the early launchers with extraction, so skew may not fall as far as planned and leaves no margin for D2.
+     - minor
+     - The release 1.1 layout's skew with the two launchers left out is the baseline, and release 1.2's margin is taken from it.
+     - Clock report on the release 1.1 layout with and without the launchers (0.561 and 0.446 ns, ``runs/reset_tree.rst``), and on release 1.2.
+   * - E1
+     - The removal budget left out the skew and the hold uncertainty, and the shortest reset paths are the local trees behind a cross-domain synchronizer (about 0.35 ns at the fast corner). Since the trees are do-not-touch, a removal miss found later has no repair.
+     - serious
+     - The plan gives removal per path with the uncertainty and the skew share. The reset report times recovery and removal of both domains at both corners at the clock tree, at global route and on the release layout, and fails on a negative slack.
+     - Reset report at global route (removal +0.640 ns clk_smp, +0.348 ns clk_host at the fast corner, ``runs/reset_tree.rst``) and on the release layout in both modes; sign-off's ``slack`` at the fast corner (``runs/release_1_2.rst``).
+   * - E2
+     - Read as taking the host side's copy of the clk_smp reset from the tree's root, the host stream would stop only after the core has started to clear.
+     - none
+     - Not a fault: each cross-domain synchronizer takes its reset port directly, so the host side sees ``rst_smp_n`` through two ``clk_host`` stages from the port, ahead of the core's eight. Only the FIFO half's out-of-reset flag is taken from a tree. The plan now says so.
+     - Run ``resets`` (each reset alone in mid-traffic, with an access in the first cycle after it).
+   * - E3
+     - A FIFO half's pointers can jump while the other half still runs. With ``rst_host_n`` alone, the host half clears its write pointer asynchronously, and the clk_smp half may read a multi-bit change of the Gray pointer through its synchronizer before its own reset arrives two ``clk_smp`` edges later.
+     - serious
+     - Not changed in this release, since the RTL is frozen for it and the case does not depend on the reset tree. A fix orders each FIFO's reset so that both halves stop and freeze their pointers before either clears them.
+     - Open. Run ``resets`` covers each reset alone in mid-traffic, but not with a receive FIFO left at a non-zero pointer, so the case is listed as a weakness in the README.
+   * - E4
+     - Read as bypassing only the two domain synchronizers in shift, a value shifted through a cross-domain synchronizer could drive a FIFO half's reset and clear the chain through it.
+     - none
+     - Not a fault: all four reset synchronizers have the bypass, and the clk_host FIFO half's reset leaves out the synchronized flag in shift. The plan now says so.
+     - Own check ``scan-shift`` on the release layout (every chain flushed), and sign-off's ``crossings``.
+   * - E5
+     - The assertion edge is not timed, because the timing graph has no arcs through a register's clear, so the claim that SRAM inputs change only just after an edge rests on the tree's delays.
+     - minor
+     - The plan states the assertion budget: registers clear 0.7 to 2.9 ns after the launcher edge plus about 0.5 ns, far inside the SRAM paths' cycle and outside the fast tree's 0.66 ns.
+     - Not timed by a tool; the budget rests on the reset report's tree delays at both corners.
+   * - E6
+     - The root's net also carries the logic loads, so its load and transition are not those budgeted, and a do-not-touch net cannot be repaired.
+     - minor
+     - The step stops if any tree cell drives more than eight pins. This design has one logic load on the root's net.
+     - Reset report's transition at every reset pin; sign-off's ``electrical`` on every net of the release layout.
+   * - E7
+     - The rule takes the buffers out of every net with more than eight reset pins, but only three nets had a builder named.
+     - minor
+     - Every qualifying net other than the domain net gets a local tree, and the plan says so.
+     - Reset report: depth of every reset net, which fails on a net whose pins lie at differing depths, seen on the placed database.
+   * - E8
+     - An ECO that adds reset registers has no rule for their reset pins.
+     - minor
+     - The ECO adds only buffers and resizes. A change that adds registers goes back through the clock-tree step.
+     - None needed for this release.
+   * - E9
+     - The shift constraints give no minimum input delay on the reset ports, and the integration notes give no minimum reset pulse width or reset latency.
+     - minor
+     - Shift removal from the ports is timed by sign-off with an input delay of 0 ns, the most pessimistic. Pulse width and latency are listed as open in the integration notes.
+     - Sign-off's ``slack`` in shift at the fast corner.
+   * - E10
+     - Merging the groups of neighbouring ribs near the correction block's corner can put a cluster driver at the edge of its keep-out, with a net that detours or crosses the macro.
+     - minor
+     - Accepted. A merge only happens where a gate's buffer would need more than eight clusters, and the legalization move of every clock cell is reported.
+     - Clock structure report (largest legalization move) and the trunk report on the release layout.
+   * - E11
+     - The tracker's capture gate keeps one buffer net that drives clusters on both sides of an SRAM.
+     - minor
+     - Accepted for this release. The buffer net is a trunk, routed first on Metal4 and Metal5 with the rule.
+     - Clock report (latest sink and gated against free registers) and the trunk report on the release layout.
+
+The second reading also recomputed, without finding a fault, the stage tables' sums (2.05 ns slow, 0.66 ns fast), recovery at the aged slow corner (over 4 ns of slack on the domain tree), the fanout of the trees and the ribs' capacity (9,216 places for 6,074 pins), the transition limit, the synchronizers' common release edge, the depth of gated registers under the new grouping, the crossing into clk_host against its 4.0 ns limit and the shift-mode path.
+It did not check coupling between the reset nets and the clock trunks, or the fast corner's insertion delay and skew, which the plan does not give.

@@ -501,6 +501,8 @@ The launcher of ``smp_rst_n`` is found by tracing the net back through logic to 
 Every cell of its synchronizer (the eight stages, their tie cells and the bypass mux) is placed at the midpoint of the centre line, 12 um north of it and 30 um west of the clock root, where the tree starts, and fixed there.
 The wire from ``rst_smp_n`` on the south edge to the first stage is asynchronous and needs no balance.
 The clk_host synchronizer and the two cross-domain synchronizers stay where placement puts them, among the host-side logic at the east edge, which is the middle of the clk_host registers.
+Each cross-domain synchronizer takes its reset port directly, so the host side still sees ``rst_smp_n`` through its own two ``clk_host`` stages from the port, ahead of the core's eight.
+The only reset signal taken from a tree is the clk_smp FIFO half's reset, which crosses into clk_host through ``u_smp_fifo_state_sync`` to hold the host half until the core side is out of reset.
 The gates that combine both domains' resets for the FIFO halves are loads of the nets that feed them, and their outputs get local trees.
 
 Domain tree
@@ -511,7 +513,8 @@ Every reset pin goes to the rib that it reaches by the shortest route with no le
 Finals group eight pins by position with no spread limit, since the 0.9 ns data transition limit leaves room for long finals and a spread limit gave a rib more than eight clusters.
 Each pin is thus seven buffers from the mux, and each net drives at most eight pins.
 Logic inputs on a reset net, such as the gate of a FIFO half's reset, hang on the root's net, because their path still has a local tree and, for the crossing into clk_host, a 4.0 ns delay limit to go.
-A local tree is built from its gate as placed: finals among its pins (grouped by rib), then clusters above them until the gate drives eight loads or fewer.
+Every other net that reaches more than eight reset pins gets a local tree, built from its gate as placed: finals among its pins (grouped by rib), then clusters above them until the gate drives eight loads or fewer.
+The step stops with an error if any cell of a tree, the root included, drives more than eight pins.
 Root, centre-line buffers and taps are buf_16, rib drivers and clusters buf_8 (buf_16 over 400 um), finals buf_4 (buf_8 over 80 um).
 The tree's nets are signal nets on the default rule, routed with the signal nets on Metal2 to Metal5, and never on a trunk's track, since the trunks are held with their spacing during that route.
 After legalization every cell of the trees and the synchronizer is fixed, and the nets and cells are set do-not-touch, so that timing repair after the tree, at global route and in the ECO leaves them as built.
@@ -572,14 +575,20 @@ Stage delays of the domain tree, read on the clock-tree step's database (placeme
 
 Recovery at the aged slow corner allows 8.51 ns less 0.25 ns of uncertainty, about 0.23 ns of recovery time and the skew between launcher and capture (within 0.6 ns), about 7.4 ns, so a tree of about 2 ns leaves over 4 ns of slack and recovery no longer binds.
 The FIFO halves' pins take the domain tree's root, the combining gate and a local tree, about 2.5 ns after the launcher's output.
-Removal at the fast corner needs about 0.07 ns plus the skew, and the shortest path from a launcher's clock pin to a reset pin takes about 0.7 ns, so removal holds with about 0.6 ns to spare.
+Removal at the fast corner needs about 0.07 ns of removal time, 0.05 ns of hold uncertainty and the skew between the launcher and the pin.
+The domain tree's shortest path from the launcher's clock pin is about 0.66 ns, and the launcher now sits at the common level, so the skew between it and a pin is a share of the clock's whole skew at the fast corner, about 0.25 ns, which leaves about 0.3 ns.
+The shortest reset paths are the local trees behind a cross-domain synchronizer (launcher, gate and two buffers, about 0.35 ns), which leave about 0.2 ns less the skew between that synchronizer and its pins.
+The trees are do-not-touch, so a removal miss has no repair after the clock-tree step, and the reset report times removal at the fast corner at the clock tree, at global route and on the release layout, and fails on any negative slack.
 The clk_host reset reaches its 120 pins through its gate and a two-level local tree, about 2.2 ns after the launcher's output, against a 20 ns period.
 
 Scan shift
 ~~~~~~~~~~
 
-In shift ``scan_mode`` selects ``rst_smp_n`` and ``rst_host_n`` through the synchronizers' bypass muxes, so the trees are driven from the ports and timed as input paths.
+In shift ``scan_mode`` selects ``rst_smp_n`` and ``rst_host_n`` through the bypass muxes of all four reset synchronizers, and the clk_host FIFO half's reset leaves out the synchronized flag of the clk_smp half, so the trees are driven from the ports and timed as input paths, and no value shifted through a synchronizer stage reaches a reset pin.
 From ``rst_smp_n`` on the south edge the path runs about 750 um to the mux at the midpoint and then the seven buffers, about 3 ns at the aged slow corner against the 50 ns shift period and the 10 ns input budget of the shift mode.
+
+Assertion is not a timed path, since the timing graph has no arcs through a register's clear.
+In the clk_smp domain the reset falls at a launcher edge and clears the registers 0.7 to 2.9 ns later, plus about 0.5 ns of clear to output, so an SRAM input register changes at most about 3.4 ns after an edge, against the SRAM paths' 8.51 ns less their setup, and never within the 0.66 ns that the tree takes at the fast corner.
 
 Power grid
 ----------

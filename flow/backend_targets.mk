@@ -31,7 +31,7 @@ flow-cts: $(BACKEND_RESULTS)/4_cts.odb
 # ROUTING
 # The clock is judged at global route, where the trunk has its layers. Placement estimates use one wire model
 # for every clock net and read the insertion delay about 0.4 ns high.
-$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/global_route_setup.tcl scripts/reset_report.tcl
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/global_route_setup.tcl
 	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) do-5_1_grt
 	$(BACKEND_ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
 	  RUN_LOG_NAME_STEM=5_clock_report CLOCK_DB=$@ CLOCK_SPEF= CLOCK_ESTIMATE=global_routing \
@@ -121,8 +121,8 @@ endef
 
 reset-report: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(ECO_REPORTS)
-	$(foreach mode,func shift,$(foreach corner,$(RESET_CORNERS),$(call reset_report,$(ECO_RESULTS)/6_final.odb,\
-	  $(ECO_RESULTS)/6_final.spef,,$(corner),$(mode),$(ECO_REPORTS)/6_reset_$(mode)_$(corner).rpt) &&)) true
+	$(foreach mode,func shift,$(foreach corner,$(RESET_CORNERS),\
+	  $(call reset_report,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,,$(corner),$(mode),$(ECO_REPORTS)/6_reset_$(mode)_$(corner).rpt) &&)) true
 
 # CLOCK REPORTS
 # Insertion delay, skew and utilization, and the trunk rule, are read from the final database with its

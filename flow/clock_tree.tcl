@@ -161,14 +161,7 @@ foreach rib $ribs {
   }
   set clusters {}
   foreach group $groups {
-    lassign [centre $group] x y
-    if {[dict get $rib vertical]} {
-      set x [dict get $rib at]
-      set y [expr {min(max($y, [dict get $rib from]), [dict get $rib to])}]
-    } else {
-      set y [dict get $rib at]
-      set x [expr {min(max($x, [dict get $rib from]), [dict get $rib to])}]
-    }
+    lassign [on_rib $rib {*}[centre $group]] x y
     set cluster [tree_cell [cluster_master $group $x $y] ctree_cluster_$cluster_count $x $y 6]
     attach $cluster $group
     lappend clusters [cell_load $cluster]

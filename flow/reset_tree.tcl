@@ -217,14 +217,7 @@ foreach rib $ribs {
   }
   set clusters {}
   foreach group $groups {
-    lassign [centre $group] x y
-    if {[dict get $rib vertical]} {
-      set x $at
-      set y [expr {min(max($y, [dict get $rib from]), [dict get $rib to])}]
-    } else {
-      set y $at
-      set x [expr {min(max($x, [dict get $rib from]), [dict get $rib to])}]
-    }
+    lassign [on_rib $rib {*}[centre $group] $reset_offset] x y
     set cluster [tree_cell [cluster_master $group $x $y] rtree_cluster_$reset_clusters $x $y 5 reset]
     attach $cluster $group
     lappend clusters [cell_load $cluster]

@@ -235,6 +235,13 @@ proc rib_distance {rib x y} {
   }
   return [expr {abs($across - $at) + abs($along - $foot)}]
 }
+# The point of a rib, shifted sideways by the offset given, nearest to a group's centre.
+proc on_rib {rib x y {shift 0}} {
+  if {[dict get $rib vertical]} {
+    return [list [expr {[dict get $rib at] + $shift}] [expr {min(max($y, [dict get $rib from]), [dict get $rib to])}]]
+  }
+  return [list [expr {min(max($x, [dict get $rib from]), [dict get $rib to])}] [expr {[dict get $rib at] + $shift}]]
+}
 proc nearest_ribs {x y} {
   set found {}
   foreach rib $::ribs {

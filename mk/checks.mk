@@ -72,8 +72,8 @@ checks-bad-input:
 	  CLOCK_REPORT=$(abspath $(CHECKS_BUILD))/clock_report_moved_sink.rpt > $(CHECKS_BUILD)/clock_report_moved_sink.log 2>&1
 	grep -q "FAIL SRAM clock pins: 1 pin at [0-9]* stages, where the other clk_smp sinks have [0-9]* (e.g. u_plan_ram/u_macro/A_CLK)" \
 	  $(CHECKS_BUILD)/clock_report_moved_sink.log
-	! $(call reset_report,$(BACKEND_RESULTS)/3_place.odb,,placement,slow_1p08V_125C_aged,func,\
-	  $(abspath $(CHECKS_BUILD))/reset_report_placed.rpt) > $(CHECKS_BUILD)/reset_report_placed.log 2>&1
+	! $(call reset_report,$(BACKEND_RESULTS)/3_place.odb,,placement,slow_1p08V_125C_aged,func,$(abspath $(CHECKS_BUILD))/reset_report_placed.rpt) \
+	  > $(CHECKS_BUILD)/reset_report_placed.log 2>&1
 	grep -q "FAIL reset net smp_rst_n reaches its pins through [0-9]* to [0-9]* buffers" $(CHECKS_BUILD)/reset_report_placed.log
 	! $(TRUNK_REPORT) --odb $(BACKEND_RESULTS)/5_1_grt.odb --report $(CHECKS_BUILD)/clock_trunks_unrouted.rpt \
 	  > $(CHECKS_BUILD)/clock_trunks_bad.log 2>&1

@@ -1,16 +1,16 @@
 name,figure,value
 mrx_core,bench_point_cycles,64
-mrx_core,cell_area_um2,1.06802e+06
+mrx_core,cell_area_um2,1.08308e+06
 mrx_core,core_area_um2,3.29875e+06
 mrx_core,die_area_um2,3.37957e+06
-mrx_core,excepted_endpoints,1326
+mrx_core,excepted_endpoints,1324
 mrx_core,exceptions,16
-mrx_core,hold_slack_ns,0.061284
+mrx_core,hold_slack_ns,0.064304
 mrx_core,max_delays_ns,4
 mrx_core,multicycles,3
 mrx_core,period_ns,8.51
-mrx_core,power_mw,42.3522
-mrx_core,setup_slack_ns,0.134757
+mrx_core,power_mw,42.4138
+mrx_core,setup_slack_ns,0.88212
 mrx_core,synth_cells,56569
-mrx_core,timed_endpoints,44791
-mrx_core,wire_length_um,3.12287e+06
+mrx_core,timed_endpoints,44790
+mrx_core,wire_length_um,3.1704e+06
