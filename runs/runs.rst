@@ -227,6 +227,15 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; DRC and LVS clean; trunk report 0 of 418 nets
      - 1,068,018 (cells)
      - ``release_1_1.rst``
+   * - release 1.2 development: designed reset trees, launchers at the common level, gated registers grouped by rib (hand build on release 1.1's placement)
+     - final database after both ECO rounds; ``clocks``, ``electrical`` and ``slack`` of sign-off
+     - +0.882 (sign-off); -0.027 at global route
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; trunk report 0 of 498 nets; DRC and LVS not run
+     - 1,083,080 (cells)
+     - ``reset_tree.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).
