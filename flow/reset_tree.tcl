@@ -252,8 +252,10 @@ foreach inst [concat [lmap entry $reset_cells {lindex $entry 0}] $synchronizer_c
 
 # HOLD AND REPORT
 # After legalization every reset cell and the synchronizer are fixed, and the reset nets and cells are set
-# do-not-touch, so that the repairs after this step and the ECO leave the tree as designed.
+# do-not-touch, so that the repairs after this step and the ECO leave the tree as designed. Supplies are
+# connected first, because global_connect passes over do-not-touch cells in every later step.
 proc fix_reset_trees {} {
+  global_connect
   set nets [lmap entry $::reset_nets {$::block findNet [lindex $entry 0]}]
   set worst 0
   set worst_name ""
@@ -276,6 +278,17 @@ proc fix_reset_trees {} {
   }
   foreach net $nets {
     $net setDoNotTouch 1
+  }
+  set unpowered {}
+  foreach entry $::reset_cells {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend unpowered [[lindex $entry 0] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $unpowered] > 0} {
+    error "[llength $unpowered] supply pins of the reset trees are on no net, e.g. [lindex $unpowered 0]"
   }
   set report [open [file join $::env(REPORTS_DIR) 4_reset_tree.rpt] w]
   puts $report "reset nets: [join [lmap entry $::reset_nets {join $entry " with "}] ", "] RESET_B pins"
