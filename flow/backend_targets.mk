@@ -251,7 +251,8 @@ views-check:
 
 # READ-BACK CHECKS ON BAD INPUT
 # Each check must fail here with the message that names the planted fault: the slow corner timed with the fast
-# corner's SPEF, a model with the strobe output renamed, and a LEF with the strobe pin moved to the west edge.
+# corner's SPEF, a model with the strobe output renamed, a LEF with the strobe pin moved to the west edge, and a
+# LEF with the clk_smp pin on Metal3.
 # The model case reads the typical port report of views-check.
 views-check-bad-input:
 	rm -rf $(VIEWS_CHECKS)/bad
@@ -268,3 +269,7 @@ views-check-bad-input:
 	grep -q "RECT  0 700 0.2 700.72" $(VIEWS_CHECKS)/bad/moved.lef
 	! $(READBACK_GDS) --gds $(HANDOFF_DIR)/mrx_core.gds --lef $(VIEWS_CHECKS)/bad/moved.lef > $(VIEWS_CHECKS)/bad/gds.log 2>&1
 	grep -q "READBACK GDS FAIL: lo_strobe: LEF pin at (0.0, 700.0) is not on the north edge" $(VIEWS_CHECKS)/bad/gds.log
+	sed '/^  PIN clk_smp$$/,/^  END clk_smp$$/ s/LAYER Metal5 ;/LAYER Metal3 ;/' $(HANDOFF_DIR)/mrx_core.lef > $(VIEWS_CHECKS)/bad/clock_layer.lef
+	grep -q "LAYER Metal3 ;" $(VIEWS_CHECKS)/bad/clock_layer.lef
+	! $(READBACK_GDS) --gds $(HANDOFF_DIR)/mrx_core.gds --lef $(VIEWS_CHECKS)/bad/clock_layer.lef > $(VIEWS_CHECKS)/bad/clock_layer.log 2>&1
+	grep -q "READBACK GDS FAIL: clk_smp: LEF pin on Metal3, expected Metal5 on the west edge" $(VIEWS_CHECKS)/bad/clock_layer.log

@@ -8,6 +8,8 @@ import klayout.db as db
 
 # The platform places signal pins on Metal3 at the west and east edges and on Metal2 at the north and south.
 EDGE_LAYERS = {"west": "Metal3", "east": "Metal3", "north": "Metal2", "south": "Metal2"}
+# The clock-tree step moves both clock pins to Metal5, the layer of the clock trunks.
+CLOCK_LAYERS = {"clk_smp": "Metal5", "clk_host": "Metal5"}
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYERS = ("TopMetal1", "TopMetal2")
 TOLERANCE = 0.0005
@@ -75,8 +77,9 @@ for pin, shapes in sorted(signals.items()):
                "south": abs(y1) < TOLERANCE, "north": abs(y2 - height) < TOLERANCE}[edge]
     if not on_edge:
         failures.append(f"{pin}: LEF pin at ({x1}, {y1}) is not on the {edge} edge that the floorplan gives it")
-    if layer != EDGE_LAYERS[edge]:
-        failures.append(f"{pin}: LEF pin on {layer}, expected {EDGE_LAYERS[edge]} on the {edge} edge")
+    expected = CLOCK_LAYERS.get(pin, EDGE_LAYERS[edge])
+    if layer != expected:
+        failures.append(f"{pin}: LEF pin on {layer}, expected {expected} on the {edge} edge")
 
 # SUPPLY PINS AND OBSTRUCTION
 supplies = {pin: shapes for pin, (use, shapes) in pins.items() if use in ("POWER", "GROUND")}
