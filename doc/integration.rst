@@ -4,7 +4,7 @@ Integration notes
 ``mrx_core`` is delivered as a hardened block of 2246.40 by 1504.44 um with its GDS, LEF, Liberty models, netlists, SPEF and SDC.
 These notes list what the chip around it must provide and what it can rely on.
 
-The block is release 1.1 (``runs/release_1_1.rst``). The clock, power, trunk and density figures below come from its layout and from the views that ``make flow-views`` wrote from it. The port timing and timing-model figures come from release 1.0 (``runs/release_1_0.rst``), whose views ``make views-check`` read back; that read-back was not run on release 1.1.
+The block is release 1.2 (``runs/release_1_2.rst``). Every figure below comes from its layout and from the views that ``make flow-views`` wrote from it and ``make views-check`` read back, unless it names another run.
 
 Views
 -----
@@ -120,24 +120,23 @@ Arrival at the registers, counted from the block's clock pins, without OCV (``mr
      - ``clk_host`` mean (ns)
      - ``clk_host`` range (ns)
    * - slow_1p08V_125C_aged
-     - 1.946
-     - 1.635 to 2.196
-     - 1.011
-     - 0.947 to 1.057
+     - 1.522
+     - 1.252 to 1.715
+     - 0.816
+     - 0.658 to 0.865
    * - typ_1p20V_25C
-     - 1.177
-     - 0.998 to 1.368
-     - 0.606
-     - 0.564 to 0.634
+     - 0.919
+     - 0.753 to 1.047
+     - 0.482
+     - 0.390 to 0.517
    * - fast_1p32V_m40C
-     - 0.826
-     - 0.699 to 0.987
-     - 0.414
-     - 0.391 to 0.439
+     - 0.634
+     - 0.524 to 0.726
+     - 0.328
+     - 0.271 to 0.355
 
-The table above is release 1.0's. On release 1.1 the views give mean arrivals of 1.504, 0.906 and 0.625 ns for ``clk_smp`` and 0.816, 0.482 and 0.328 ns for ``clk_host`` at the slow, typical and fast corners (``mrx_core_<corner>_clock.rpt``); their ranges were not transcribed.
-Sign-off counts from the port instead, through the ``sg13g2_buf_4`` that the SDC puts in front of it, and on release 1.1 reads a mean latency of 1.528 ns and 0.580 ns of skew for ``clk_smp`` at the aged slow corner (the limits are 2.7 ns and 0.6 ns). The project's clock report reads 1.670 ns of insertion to the latest sink and 0.561 ns of skew.
-The clock pins take 0.16 to 0.19 pF (``clk_smp``, fast to slow corner) and 0.06 pF (``clk_host``).
+Sign-off counts from the port instead, through the ``sg13g2_buf_4`` that the SDC puts in front of it, and reads a mean latency of 1.546 ns and 0.463 ns of skew for ``clk_smp`` at the aged slow corner (the limits are 2.7 ns and 0.6 ns). The project's clock report reads 1.689 ns of insertion to the latest sink and 0.445 ns of skew.
+The clock pins take 0.018 to 0.020 pF (``clk_smp``) and 0.017 to 0.020 pF (``clk_host``), slow to fast corner, since each drives only its port buffer.
 
 Resets
 ------
@@ -166,6 +165,8 @@ The effects on the streams are given in ``interface.rst``.
 - A reset of clk_smp stops the sweep and clears the pipeline and registers. The SRAM tables keep their contents.
 - A reset of clk_host leaves the sweep running. Point records made meanwhile are dropped and counted in ``DROPPED``.
 - In test mode (``scan_mode`` high) both resets bypass their synchronizers and reach the flops directly.
+- Inside the block each reset reaches its flops through a designed buffer tree of fixed depth (``doc/plan.rst``, "Reset distribution"). At the aged slow corner the clk_smp domain's last flop clears or releases 2.35 ns after the synchronizer's edge, and in shift the latest flop follows ``rst_smp_n`` by 2.76 ns and ``rst_host_n`` by 3.38 ns at most.
+- Sign-off times the reset ports in shift with an input delay of 0 ns, and the slack of their removal at the fast corner is +0.124 ns (``rst_host_n``). A chip that drives them later than its clock edge has that much margin. No minimum input delay is given for them.
 
 LO synthesizer
 --------------
@@ -197,11 +198,11 @@ The block takes its supplies only at its TopMetal2 straps (``flow/pdn.tcl``).
    * - Figure
      - Value
    * - Power on the ``workload`` run at 8.51 ns, typical corner
-     - 42.35 mW (clock 9.12 mW)
+     - 42.41 mW (clock 9.08 mW)
    * - Static drop, ``VSS``
-     - 1.22 mV (0.10%)
+     - 1.11 mV (0.09%)
    * - Static drop, ``VDD``
-     - 1.09 mV (0.09%)
+     - 1.25 mV (0.10%)
    * - Limit
      - 3% per rail
 
@@ -247,7 +248,7 @@ Port timing
 -----------
 
 Worst slack at each group of ports in the functional mode, with the SDC's 5% OCV and uncertainty, over the three corners.
-The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduce the sign-off run's worst setup and hold slack at every mode and corner within 0.3 ps.
+The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduce the sign-off run's worst setup and hold slack at every mode and corner within 1.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -258,34 +259,34 @@ The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduc
      - Hold slack (ns)
    * - ADC inputs
      - 3.83 ns in, from the mean arrival
-     - 2.092 (slow)
-     - 0.104 (fast)
+     - 2.169 (slow)
+     - 0.123 (fast)
    * - ``lo_lock``, ``lo_step_ack``
      - valid 7.53 ns after the pin edge at the latest, changing no earlier than 2.0 ns after it
-     - 1.092 (fast)
-     - 0.695 (slow)
+     - 1.127 (fast)
+     - 0.815 (slow)
    * - LO outputs
      - at the port 4.98 ns after the pin edge, less 0.25 ns of uncertainty
-     - 1.847 (slow)
-     - 0.946 (fast)
+     - 2.539 (slow)
+     - 0.692 (fast)
    * - Host inputs
      - 8.0 ns in, from the mean arrival
-     - 6.488 (slow)
-     - 0.095 (fast)
+     - 6.555 (slow)
+     - 0.075 (fast)
    * - Host outputs
      - 8.0 ns out, from the mean arrival
-     - 11.102 (slow)
-     - 0.131 (fast)
+     - 10.531 (slow)
+     - 0.129 (fast)
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - 1.702 ns in and out, from the ``clk_smp`` mean arrival
-     - 3.529 (slow)
-     - 0.186 (fast)
+     - 3.574 (slow)
+     - 0.188 (fast)
    * - ``scan_in[7]``, ``scan_out[7]``
      - 4.0 ns in and out, from the ``clk_host`` mean arrival
-     - 14.337 (slow)
-     - 0.195 (fast)
+     - 14.983 (slow)
+     - 0.079 (fast)
 
-The hold slack of the ADC and host inputs is small at the fast corner, so data at those pins must not change before the mean clock arrival.
+The hold slack of the ADC, host and clk_host scan inputs is small at the fast corner, so data at those pins must not change before the mean clock arrival.
 
 Timing models
 -------------
@@ -308,7 +309,7 @@ Three properties of the models matter at the chip:
 - The wire of each clock root net counts twice at the chip, once in the chip driver's delay into the model's lumped pin capacitance and once inside the model. This moves the LO ports, which count from the pin edge, by 0.05 ns at the aged slow corner.
 
 Placed in a test top with the block's budgets restated at its pins, the models meet every budget at every corner.
-Their port slack agrees with the flat netlist's nominal slack within 0.006 ns for the host and scan ports, 0.029 ns for the ADC ports and 0.053 ns for the LO ports (``runs/release_1_0.rst``).
+Their port slack agrees with the flat netlist's nominal slack within 0.003 ns for the LO, host and scan ports and 0.055 ns for the ADC ports (setup at the aged slow corner).
 
 Kit set-up
 ----------
@@ -339,21 +340,21 @@ Clock-trunk report
 ------------------
 
 ``make clock-trunks`` writes the per-net report of the final layout to ``build/backend/reports/ihp-sg13g2/mrx_core/eco/6_clock_trunks.rpt``: every trunk net with its rule, its wire length on each layer, its narrowest width on each layer and its pin-access pieces, and one line for each piece of Metal2 or Metal3 wire that lies more than 2 um from a pin of the net.
-On the release 1.1 layout the report reads 418 trunk nets and no failure:
+On the release 1.2 layout the report reads 498 trunk nets and no failure:
 
 ::
 
    Clock trunk nets of build/backend/results/ihp-sg13g2/mrx_core/eco/6_final.odb
-   418 trunk nets and 1482 leaf nets below clock ports clk_smp clk_host
+   498 trunk nets and 1521 leaf nets below clock ports clk_smp clk_host
    ...
-   418 clock trunk nets, 0 failures
+   498 clock trunk nets, 0 failures
 
 Every trunk net lies on Metal4 and Metal5 at 0.40 um beyond its pin access. Release 1.0's tree missed the rule on 376 of 656 nets.
 
 Metal density
 -------------
 
-``make metal-density`` measures Metal1 to Metal5 on the final GDS over the die and over the kit's 800 um windows (``scripts/metal_density.py``). On release 1.1, without metal fill:
+``make metal-density`` measures Metal1 to Metal5 on the final GDS over the die and over the kit's 800 um windows (``scripts/metal_density.py``). On release 1.2, without metal fill:
 
 .. list-table::
    :header-rows: 1
@@ -363,24 +364,24 @@ Metal density
      - Window min to max (%)
      - Kit rule
    * - Metal1
-     - 27.71
-     - 24.23 to 30.85
+     - 27.87
+     - 24.30 to 31.04
      - M1.j at least 35, M1.k at most 60 over the die; M1Fil.h at least 25, M1Fil.k at most 75 per window
    * - Metal2
-     - 15.77
-     - 10.60 to 21.67
+     - 15.82
+     - 10.64 to 21.72
      - M2.j/M2.k 35 to 60; M2Fil.h/M2Fil.k 25 to 75
    * - Metal3
-     - 19.29
-     - 14.03 to 25.77
+     - 19.32
+     - 14.09 to 25.67
      - M3.j/M3.k 35 to 60; M3Fil.h/M3Fil.k 25 to 75
    * - Metal4
-     - 15.76
-     - 7.38 to 23.93
+     - 15.89
+     - 7.43 to 24.03
      - M4.j/M4.k 35 to 60; M4Fil.h/M4Fil.k 25 to 75
    * - Metal5
-     - 9.37
-     - 4.82 to 14.05
+     - 9.47
+     - 4.98 to 14.41
      - M5.j/M5.k 35 to 60; M5Fil.h/M5Fil.k 25 to 75
 
 Every layer is below the die minimum, and most windows below the window minimum, so the chip's fill must cover the block.

@@ -236,6 +236,24 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; trunk report 0 of 498 nets; DRC and LVS not run
      - 1,083,080 (cells)
      - ``reset_tree.rst``
+   * - release 1.2, first clean-checkout run of e656001
+     - whole sign-off (SIGNOFF FAIL on ``grid`` and ``ir``: reset tree cells without supplies), own checks
+     - +0.882 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
+     - 1,083,077 (cells)
+     - ``release_1_2.rst``
+   * - release 1.2: ``make signoff`` from a clean checkout of 257e4df
+     - whole sign-off (SIGNOFF PASS, 30 checks), own checks, views read back
+     - +0.882 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
+     - 1,083,077 (cells)
+     - ``release_1_2.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).
