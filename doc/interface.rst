@@ -230,10 +230,11 @@ Registers
    * - 6
      - ``IDENT``
      - read only
-     - ``0x4D52_0000 + ITERATIONS``
-     - block identity and CORDIC iteration count
+     - ``0x4D52_0100 + ITERATIONS``
+     - [31:16] block identity ``0x4D52``, [15:8] revision, [7:0] CORDIC iteration count
 
 All registers return to their reset values on a reset of the clk_smp domain.
+The ``IDENT`` revision is 0 up to release 1.2 and 1 from release 1.3, the first release whose records carry the over-range bits, so host software can tell a record without them from one whose channels were all in range.
 A write to a read-only or unused register number is ignored, and a read of an unused number returns 0.
 Bits not listed read as 0.
 
@@ -282,7 +283,7 @@ A point record holds the following words.
    * - Word
      - Contents
    * - 1
-     - [31:16] sweep number (sweeps started since reset, modulo 2^16, the first is 0), [7:0] flags
+     - [31:16] sweep number (sweeps started since reset, modulo 2^16, the first is 0), [11:8] over-range bits of channels ``a1``, ``b1``, ``b2``, ``rm`` (bit 8 ``a1``), [7:0] flags; bits 15:12 are 0
    * - 2 to 5
      - magnitude of channels ``a1``, ``b1``, ``b2``, ``rm``: [31:26] shift s, [25:0] calibrated mantissa
    * - 6 to 9
@@ -314,6 +315,20 @@ A point record holds the following words.
    * - 5
      - ``LAST``
      - the point is the last of its sweep (not set on an aborted sweep)
+   * - 6
+     - ``OVERRANGE``
+     - any of the four over-range bits of word 1 is set
+
+Flag bit 7 is 0.
+Bit 6 and bits 11:8 of word 1 were added in release 1.3 and read 0 in earlier releases.
+
+Over-range bits
+   A channel's bit in word 1 is set when any of the point's dwell samples of that channel is a full-scale code, ``0x1FFF`` (8191) or ``0x2000`` (-8192).
+   The dwell samples are exactly the samples that the channel's sums integrate.
+   Dwell sample t (t = 0 to ``dwell - 1``) is the word on the ADC port in the point's cycle ``settle + t``, taken at the rising edge that ends that cycle.
+   Seen from the ports, with S the edge at which the point's ``lo_strobe`` rises, the dwell samples are taken at edges S + ``settle`` - 1 to S + ``settle`` + ``dwell`` - 2, which are also the edges at which ``lo_lock`` counts toward ``LOCK_LOST``.
+   A full-scale sample at edge S + ``settle`` - 2, the last settle sample, or at edge S + ``settle`` + ``dwell`` - 1, the first sample of the next point (or the first after the point when the sweep ends), does not set the bit.
+   The bits of each point cover that point alone, so a point without full-scale samples carries zeros after one with them.
 
 A reset notice has word 1 = [0] the clk_smp domain was reset, [1] the record path was reset from the clk_host domain while the clk_smp domain was running, and words 2 to 10 zero.
 When both resets overlap, the notice may carry bit 0 alone.
@@ -352,9 +367,12 @@ Reset of the clk_smp domain alone
    ``host_rx_ready`` falls within two ``clk_host`` cycles of ``rst_smp_n`` falling, before the core starts to clear, so no word is taken while the core is in reset.
    Words taken before it and not yet decoded are lost, so the host must resend the packet in progress.
    The first record afterwards is a reset notice with bit 0 set.
+   The over-range state is cleared with the pipeline, and a point cut short by the reset gives no record.
+   The first point after the reset flags only its own dwell samples.
 
 Reset of the clk_host domain alone
    The sweep runs on.
    Both FIFOs are emptied.
    Point records produced while the record path is in reset are dropped whole and counted in ``DROPPED``.
    The first record afterwards is a reset notice with bit 1 set.
+   The over-range bits are formed in the clk_smp domain, so the records that follow the notice carry the bits of their own points, including a point whose dwell overlapped the reset.

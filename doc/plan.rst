@@ -73,6 +73,57 @@ The count is cleared only by reset.
 ``LOCK_LOST`` is set when ``lo_lock`` is sampled low for any dwell sample of the point.
 The sequencer does not wait for either input.
 
+Over-range bits
+~~~~~~~~~~~~~~~
+
+From release 1.3 each record says, for each channel, whether any of the point's dwell samples was a full-scale code (``0x1FFF`` or ``0x2000``), since such a point's magnitude and phase are wrong.
+The window is set by capture edges, as for ``LOCK_LOST``: a channel's bit covers the samples captured at edges A + ``settle`` + 1 to A + ``settle`` + ``dwell``, which are exactly the samples that its sums integrate.
+A counter of dwell cycles in sequencer time would be one sample off that set, since the last dwell sample is captured at the edge that ends the last dwell cycle.
+
+The compare is made on the captured samples, the first register of the mixers' sample delay, so it sees each sample one cycle after its edge, as the lock monitor sees ``lo_lock``.
+The four compares leave the mixer bank as ``full_scale[3:0]`` and the sticky bits stand beside the lock monitor and follow it step for step:
+
+- In the first dwell cycle the sticky bits are cleared. The captured sample then is the last settle sample, which does not count.
+- In every later dwell cycle each sticky bit takes its channel's compare.
+- In the last dwell cycle the closing bits take the sticky bits with that cycle's compare.
+- In the cycle after, which holds the last dwell sample, the ended flags take the closing bits with that cycle's compare, beside ``LOCK_LOST``.
+
+The point's flags then travel with its index from the sequencer through the tracker to the packer, 12 bits wide from this release.
+Bits 11:8 carry the channels, bit 6 ``OVERRANGE`` is their OR, formed in the packer as record word 1 is assembled, and bits 7 and 15:12 of the word stay 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Module
+     - Clock
+     - Loaded
+   * - ``overrange_seen[3:0]``
+     - ``sweep_sequencer``
+     - ``clk_smp``, free-running, with the lock monitor's enables
+     - cleared in the first dwell cycle, set in later dwell cycles
+   * - ``closing_overrange[3:0]``
+     - ``sweep_sequencer``
+     - ``clk_smp``, free-running
+     - in the last dwell cycle
+   * - ``ended_flags[11:8]``
+     - ``sweep_sequencer``
+     - ``clk_smp``, free-running
+     - in the cycle after the last dwell cycle, with the other ended flags
+   * - ``current_flags[11:8]``
+     - ``phase_tracker``
+     - ``u_point_gate``, as ``current_flags[7:0]``
+     - when a point enters the tracker
+   * - ``rec_flags[11:8]``
+     - ``phase_tracker``
+     - ``u_record_gate``, as ``rec_flags[7:0]``
+     - when the record is loaded
+
+The 20 registers reset with their siblings from ``smp_rst_n``.
+A reset of the clk_smp domain clears them with the rest of the pipeline, and a reset of the clk_host domain alone does not touch them.
+``IDENT`` gains the revision field in bits 15:8, 1 from this release, so that host software can tell whether records carry the bits.
+No port, table, packet or point timing changes, and the point rate stays one point every 64 cycles.
+
 Hold
 ~~~~
 
@@ -640,6 +691,68 @@ Size
      - 56,576
 
 The planned size is corrected to this figure. Every unit came out larger than its first estimate, mostly because of the exact 30-bit mixer products, the 40-bit accumulators and the tracker's multiplier.
+
+Over-range ECO
+--------------
+
+Release 1.3 adds the over-range bits as a functional ECO on the release 1.2 layout.
+The frozen design keeps its RTL, testbench, model, cases and flow scripts, so ``make`` still rebuilds the release 1.2 database with its figures, and that database's final stage is the ECO's start.
+The change is held in ``eco/overrange/``: patches for the RTL, the model, the case generator, the cases and the testbench, which ``make`` applies to a copy in the build folder, and the ECO script, which works on the start database.
+
+The ECO adds 20 registers and about 130 gates (the four compares, the sticky logic, the wider flag path, the packer's word-1 bits and the ``IDENT`` constant).
+The figures below are the plan, and ``runs/release_1_3.rst`` gives the counts of the run.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+No tool computes the functional patch.
+The patched RTL is synthesized on its own with the frozen synthesis script and settings, and that netlist is the ECO's reference (sign-off's ``files.synth``), never the merged database, so that ``equiv`` catches a cone left out of the copy.
+The ECO script compares the two synthesized netlists register by register.
+A register of the patched netlist that the database lacks is new, and one whose next-state cone differs is changed.
+The fan-in cone of every new and changed register and output, back to registers, ports, macro outputs and constants, is copied from the patched netlist into the database as new cells, and the register pins are connected to it.
+Register names match between the netlist and the database, while gate and net names do not.
+The gates that then drive nothing are removed, repeatedly, and listed by name.
+
+Placement and fill
+~~~~~~~~~~~~~~~~~~
+
+The start database is filled.
+Filler cells are taken out only in windows where new cells and their buffers go, each new cell is placed beside its loads and drivers, and the windows are filled again.
+No logic cell of the start database moves.
+The new registers are scan flops and are stitched into the nearest clk_smp chain, next to a sibling, so each chain's length grows by the registers it takes.
+
+Clock
+~~~~~
+
+Each new register takes the clock of its siblings: the sequencer's 12 the free-running ``clk_smp``, the tracker's ``current_flags[11:8]`` the gate ``u_point_gate`` and ``rec_flags[11:8]`` the gate ``u_record_gate``.
+The RTL states these clocks, the ECO connects each register to a final of that clock with free fanout, and ``equiv`` proves the clocks.
+A final keeps its level, so every clk_smp sink stays eight stages from the port.
+Before the script was written the load count of every final and cluster net within reach of the new registers was listed from the release 1.2 database (``runs/release_1_3.rst``).
+If no final of the right clock has room, a new final is added on a cluster net with free fanout. It is named in that record with its cluster net, the trunk net is routed first with the trunk rule, skew and the trunk report are rerun, and the ECO's ``[frozen]`` allows exactly that cell and net.
+
+Reset
+~~~~~
+
+The new registers reset like their siblings from ``smp_rst_n``.
+Each takes its reset from a leaf net of the domain tree with free fanout, so every reset pin stays seven buffers from the launcher.
+The leaf nets that gain a pin are released from do-not-touch, routed and held again, and the reset report rechecks their recovery, removal and transition.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Routing is incremental: global route from the start's guides, and detailed route of the new and changed nets only, with the trunks and the reset tree held as in the frozen flow.
+Repair is limited to the new and changed nets.
+The stage writes its database as a variant of its own, from which the stock final report and GDS are made.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/mrx_core_overrange.toml`` (name ``mrx_core_overrange``) includes the same locked limits.
+Its ``[frozen]`` table starts from the release 1.2 final database and keeps the ports, pins, pin order, outline, placement and the clock tree's cells and places.
+The new registers, any new final, the removed dead gates and the filler cells of the windows are its only exceptions, each with its reason.
+Its own goals bound the logic cells added to 300, twice the estimate, the cells moved to none and the cells removed to the dead gates, with filler cells left out of the counts.
+``equiv`` compares the final netlist with the clean synthesis of the patched RTL, ``rtl`` with the patched RTL, and the bench, coverage and mutants run on the patched RTL and testbench.
+The targets are those of release 1.2: setup and hold at or above zero in both modes at every corner, recovery at least +1.0 ns with removal met, skew at most 0.5 ns, no trunk failure, DRC and LVS clean, and no pin over a transition, capacitance or fanout limit.
 
 Mutants that the ports cannot show
 ----------------------------------
