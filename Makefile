@@ -13,14 +13,21 @@ endif
 .PHONY: help test model-test cases function signoff picture
 
 help:
-	@echo "make test        CI: model tests, lock/design/bench/mutants, flow to global placement, early sign-off, floorplan check"
-	@echo "make cases       regenerate tests/cases from the reference model"
-	@echo "make flow-place  flow through placement and timing repair"
-	@echo "make signoff     the whole sign-off on the latest layout"
+	@echo "make test                CI: model tests, lock/design/bench/coverage/mutants, flow to global placement,"
+	@echo "                         early sign-off, floorplan check, design/bench/coverage/mutants of the over-range ECO"
+	@echo "make cases               regenerate tests/cases from the reference model"
+	@echo "make flow-place          flow through placement and timing repair"
+	@echo "make signoff             the whole sign-off of release 1.2 and of the over-range ECO"
+	@echo "make overrange-source    patched copy of the sources in build/overrange/src"
+	@echo "make overrange-synth     synthesis of the patched RTL"
+	@echo "make overrange-function  design, bench, coverage and mutants of the over-range ECO"
+	@echo "make overrange-checks    own checks on the over-range layout"
 
 include flow/flow.mk
 include mk/checks.mk
 include flow/backend_targets.mk
+include eco/overrange/overrange.mk
+include eco/overrange/stage.mk
 
 # VERIFICATION
 model-test:
@@ -32,7 +39,7 @@ cases:
 function: kit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: model-test function ci-flow
+test: model-test function ci-flow overrange-function
 
 # LAYOUT PICTURES
 # runs/placed.png is drawn from the placed database, runs/routed.png from the final GDS and runs/clock_trunks.png
@@ -47,11 +54,17 @@ picture:
 
 # SIGN-OFF
 # The whole sign-off reads the ECO stage's database, and the project's own checks run on the same layout.
-# Every part runs, and the target fails afterwards if any part failed.
+# The over-range ECO is then built on that database and signed off with its own checks. Every part runs, and
+# the target fails afterwards if any part failed. The over-range configuration is not run on a layout that
+# failed to build, so that no earlier database is judged in its place.
 OWN_CHECKS = clock-report reset-report clock-trunks metal-density four-state scan-shift macro-reset-check checks-bad-input metal-density-bad-input
 
 signoff: $(ECO_RESULTS)/6_final.gds kit
 	rm -f build/signoff_failed
 	signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> build/signoff_failed
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) || echo "own checks" >> build/signoff_failed
+	$(MAKE) --no-print-directory overrange-synth flow-overrange || echo "over-range build" >> build/signoff_failed
+	grep -qsx "over-range build" build/signoff_failed || \
+	  signoff run $(OVERRANGE_CONFIG) || echo "over-range signoff run" >> build/signoff_failed
+	$(MAKE) -k --no-print-directory overrange-checks || echo "over-range own checks" >> build/signoff_failed
 	! test -e build/signoff_failed || { echo "failed: $$(cat build/signoff_failed)"; exit 1; }

@@ -299,3 +299,94 @@ A second reading of the written section, from the requirements and the plan alon
 
 The second reading also recomputed, without finding a fault, the stage tables' sums (2.05 ns slow, 0.66 ns fast), recovery at the aged slow corner (over 4 ns of slack on the domain tree), the fanout of the trees and the ribs' capacity (9,216 places for 6,074 pins), the transition limit, the synchronizers' common release edge, the depth of gated registers under the new grouping, the crossing into clk_host against its 4.0 ns limit and the shift-mode path.
 It did not check coupling between the reset nets and the clock trunks, or the fast corner's insertion delay and skew, which the plan does not give.
+
+Over-range ECO review
+---------------------
+
+From release 1.3 the over-range bits change the function, so the change was reviewed in the same way.
+A first reading of the plan's new sections found F1 to F7, which were settled in the plan before any patch was written.
+A second reading of the written plan, from the requirements and the plan alone, found the cases G1 onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A window cleared in the first dwell cycle of sequencer time is one sample off the integrated set. At ``settle`` = 10 a full-scale ``a1`` sample only in cycle ``settle + dwell`` of point k is in k's sums but flagged in no record, and one only in cycle ``settle`` is flagged though not integrated.
+     - serious
+     - The window is set by capture edges, A + ``settle`` + 1 to A + ``settle`` + ``dwell``, where the dwell samples and ``lo_lock`` are taken, and the interface states it by edges at the ports.
+     - Run ``lo_status``: an 11-point sweep with one full-scale sample at each edge of the window (last settle sample, first and last dwell sample, first sample after the point) at ``settle`` 4, 1 and 0, ``settle`` 20 with full scale only in settle, ``dwell`` 2047 at ``settle`` 0, and points without full-scale samples after flagged ones. The testbench recomputes every record's bits from the edges in the interface, apart from the model, and checks both the RTL's and the model's records. Runs ``tables`` (each channel alone at 0x1FFF and at 0x2000, all four, then a point with none) and ``resets``. Model tests in ``tests/test_model.py`` fail if the window is shifted by one sample.
+   * - F2
+     - The tracker's flag registers are gated. A new bit on a free-running final loads every cycle while the RTL loads it once a point, so ``equiv`` fails on the clocks or passes a netlist that differs from the RTL.
+     - serious
+     - The patched RTL keeps each new register on its siblings' clock (``current_flags[11:8]`` on ``u_point_gate``, ``rec_flags[11:8]`` on ``u_record_gate``, the sequencer's 12 free-running with the lock monitor's enables), and the ECO script connects each to a final of that gate's branch or of the free tree.
+     - ``equiv`` and ``rtl`` of ``mrx_core_overrange``, and the clock report's stage count on the ECO layout (release run).
+   * - F3
+     - At a fanout of 8 the finals are nearly full (7,837 registers on about 980 finals), so 20 new sinks may find no final with room, and a new final would change a trunk net.
+     - serious
+     - ``scripts/eco_clock_inventory.tcl`` lists the load count of every final and cluster net near the new registers' siblings from the release 1.2 database. All 20 fit on existing finals eight cells from the port. The sequencer siblings' own finals are full but their neighbours have room, and the point gate and the record gate each have four free pins on a final 22 um and 47 um away respectively. No final is added and no trunk changes.
+     - The inventory (``runs/release_1_3.rst``), and the clock report, trunk report and ``frozen`` (clock tree) on the ECO layout.
+   * - F4
+     - The start database is filled, so the first new cell has no free site, and taking out a filler breaks the goals of no cell moved and only dead gates removed.
+     - serious
+     - Filler cells are taken out only in small windows round each new cell and repair buffer, and the frozen flow's finish step fills the windows again. ``[frozen]`` excepts the fillers by master, and the counts leave them out.
+     - ``frozen`` and the ECO's goals, ``drc`` and ``lvs`` on the ECO layout.
+   * - F5
+     - A new reset pin on a held leaf net cannot be routed while the reset tree is held, so it stays open.
+     - minor
+     - The leaf that takes a new pin is released for the connection, its wires are routed again, and it is held again.
+     - Reset report on the ECO layout (depth, transition, recovery, removal) and ``lvs``.
+   * - F6
+     - Read as the merged database's netlist, ``files.synth`` would let ``equiv`` pass a changed cone that was left out of the copy.
+     - minor
+     - ``files.synth`` of ``mrx_core_overrange`` is the clean synthesis of the patched RTL (``1_2_yosys.v`` of the patched build).
+     - ``equiv``.
+   * - F7
+     - Host software cannot tell a record without the bits from one whose channels were all in range.
+     - minor
+     - ``IDENT`` gains a revision in bits 15:8, 0 up to release 1.2 and 1 from release 1.3.
+     - Every ``IDENT`` reply in runs ``tables``, ``resets`` and ``scan_mode`` is checked for identity 0x4D52 and revision 1. Model tests.
+   * - G1
+     - A rib balanced at 512 registers has 64 full finals, eight full clusters and a full driver, so a new sequencer register there has no place at eight stages and a new final has no cluster net to hang on. The nearest finals with room are the LO finals, one level early (about 0.24 ns), and the north-row SRAM finals, both allowed by the rule as worded. A gate with up to eight finals has no cluster net at all, and a new final would reroute a trunk net, which the plan says the ECO never does.
+     - serious
+     - The ECO script takes only finals that drive register clock pins eight cells from the port, under the siblings' gate for a gated register, and never an LO or SRAM final. It stops with an error if none has room, and the plan no longer adds finals.
+     - As F3.
+   * - G2
+     - ``smp_rst_n`` has 6,074 pins in finals of eight, so the tree is sure of only 6 free leaf pins against the 20 needed, and a rib balanced at 512 pins is full at every level. With the sequencer on such a rib a leaf with room may be far away or absent, and the plan gave no rule.
+     - serious
+     - Each new register takes the nearest leaf net with free fanout among its siblings' leaves, seven buffers from the launcher. The script stops if no leaf has room, and the run log lists each chosen leaf with its load count.
+     - As F5, with the run log (release run).
+   * - G3
+     - The goal of 300 added cells counted something other than what the procedure adds. The packer's FIFO word register has a changed cone at bits 6 and 8 to 11, so its whole word and reply multiplexer for those bits is copied, about 100 gates of unchanged function. A structural compare of two ABC runs would also copy cones whose shared nodes gained fanout.
+     - minor
+     - Changed registers are found by function, not structure, in ``eco/overrange/netlist_patch.py``, and a copied net reuses any start net that computes its function. The trial found 20 new registers and 7 changed register inputs (``fifo_wr_data`` bits 6 to 11 in the packer, and ``reply_value`` bit 8 in the parser for ``IDENT``) and copies 170 gates, inside the goal.
+     - Counts of added and removed cells against the goals (``runs/release_1_3.rst``).
+   * - G4
+     - ``[frozen]`` named only the new registers, new finals, dead gates and window fillers, while the ECO also adds the new gates, the copied cones and repair buffers and changes clock finals, reset leaves and scan stitching. The check then fails on the first new gate, or does not check what the plan claims.
+     - minor
+     - The exceptions name every cell and net that the ECO adds or changes, as the ECO script lists them, each with its reason.
+     - ``frozen`` of ``mrx_core_overrange``.
+   * - G5
+     - The ECO's targets gave a skew of 0.5 ns against the specification's 0.6 ns, and the LO registers may sit up to 0.5 ns before the mean, which gives 0.56 to 0.59 ns. That meets one figure and fails the other.
+     - minor
+     - The specification's limit stays 0.6 ns. Release 1.3 keeps its own target of 0.5 ns in the clock report and in sign-off's ``clocks``, with the LO registers counted.
+     - Clock report on the ECO layout (release run).
+   * - G6
+     - At ``settle`` = 0 the interface called the sample at edge S - 2 the last settle sample, but there is none. With points back to back it is point k-1's last dwell sample and sets k-1's bit through the ended flags in cycle 0 of k, so a testbench written from the text labels it wrongly.
+     - minor
+     - The interface names it the sample before the first dwell sample and says which point it counts for at ``settle`` = 0.
+     - As F1 (``settle`` 0 points of ``lo_status``).
+   * - G7
+     - The clk_smp reset outcome gave no record only for a point cut short. A reset at edge A + 10 of point k+1, while k's record is in the CORDIC or tracker or waits in the FIFO under backpressure, loses k's record as well, although k was complete.
+     - minor
+     - The interface says that no record follows for any point whose record the host had not taken whole, that a partly taken record is completed with zero words, and that the reset notice then follows.
+     - Run ``resets``.
+
+The second reading also worked through, without finding a fault, the window at ``settle`` 0 and 10 with ``dwell`` 64 and 2047, back-to-back points at ``settle`` 0, a held advance, the last point of a sweep, continuous sweeps, an abort, each domain's reset in mid-point with an access in the first cycle after, record word 1 and ``IDENT``, the compare path (about 3.1 ns with OCV against 8.26 ns) and the reference netlist for ``equiv``.
+It recomputed the register count, the 12-bit flag path, the port edges of the window, the point rate, the sums' headroom at ``dwell`` 2047, the clock and reset depths and the cost of the new function (100 to 130 gates).
+It did not check the mixers' capture register and strobe delay against the window, the register counts under the two gates, the balance of the scan chains after stitching, whether the frozen synthesis output is taken before scan insertion, whether a detailed route of the new nets alone reaches every new pin under the release 1.2 metal, or whether ``make`` rebuilds the release 1.2 database exactly, since those need files beyond the requirements and the plan.

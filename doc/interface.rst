@@ -327,7 +327,10 @@ Over-range bits
    The dwell samples are exactly the samples that the channel's sums integrate.
    Dwell sample t (t = 0 to ``dwell - 1``) is the word on the ADC port in the point's cycle ``settle + t``, taken at the rising edge that ends that cycle.
    Seen from the ports, with S the edge at which the point's ``lo_strobe`` rises, the dwell samples are taken at edges S + ``settle`` - 1 to S + ``settle`` + ``dwell`` - 2, which are also the edges at which ``lo_lock`` counts toward ``LOCK_LOST``.
-   A full-scale sample at edge S + ``settle`` - 2, the last settle sample, or at edge S + ``settle`` + ``dwell`` - 1, the first sample of the next point (or the first after the point when the sweep ends), does not set the bit.
+   A full-scale sample just outside these edges does not set the point's bit.
+   The sample before the first dwell sample, at edge S + ``settle`` - 2, is the last settle sample.
+   At ``settle`` = 0 it is instead the previous point's last dwell sample, which counts for that point. After a held advance, or before the first point of a sweep started by ``RUN``, it belongs to no point.
+   The sample after the last dwell sample, at edge S + ``settle`` + ``dwell`` - 1, is the first sample of the next point, or the first after the point when the sweep ends.
    The bits of each point cover that point alone, so a point without full-scale samples carries zeros after one with them.
 
 A reset notice has word 1 = [0] the clk_smp domain was reset, [1] the record path was reset from the clk_host domain while the clk_smp domain was running, and words 2 to 10 zero.
@@ -366,9 +369,9 @@ Reset of the clk_smp domain alone
    Both FIFOs are emptied.
    ``host_rx_ready`` falls within two ``clk_host`` cycles of ``rst_smp_n`` falling, before the core starts to clear, so no word is taken while the core is in reset.
    Words taken before it and not yet decoded are lost, so the host must resend the packet in progress.
-   The first record afterwards is a reset notice with bit 0 set.
-   The over-range state is cleared with the pipeline, and a point cut short by the reset gives no record.
-   The first point after the reset flags only its own dwell samples.
+   No record follows for any point whose record the host had not taken whole, whether the point was cut short, its record was still in the pipeline or it waited in a FIFO.
+   A record that the host had partly taken is completed with zero words, and the next record is a reset notice with bit 0 set.
+   The over-range state is cleared with the pipeline, so the first point after the reset flags only its own dwell samples.
 
 Reset of the clk_host domain alone
    The sweep runs on.

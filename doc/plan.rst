@@ -707,17 +707,18 @@ Netlist patch
 
 No tool computes the functional patch.
 The patched RTL is synthesized on its own with the frozen synthesis script and settings, and that netlist is the ECO's reference (sign-off's ``files.synth``), never the merged database, so that ``equiv`` catches a cone left out of the copy.
-The ECO script compares the two synthesized netlists register by register.
-A register of the patched netlist that the database lacks is new, and one whose next-state cone differs is changed.
-The fan-in cone of every new and changed register and output, back to registers, ports, macro outputs and constants, is copied from the patched netlist into the database as new cells, and the register pins are connected to it.
-Register names match between the netlist and the database, while gate and net names do not.
+``eco/overrange/netlist_patch.py`` compares the start database with the patched netlist register by register, matched by name, since gate and net names differ between the two.
+A register of the patched netlist that the database lacks is new.
+A register is changed when its next-state function differs, not its structure, so a cone that two synthesis runs only map differently is left alone.
+The functions are compared exhaustively where the two cones together have at most 20 inputs, and on 8,192 random values shared by both netlists otherwise.
+The fan-in cone of every new and changed register and output, back to registers, ports, macro outputs and constants, is copied into the database, and a copied net is taken from the start database wherever a start net computes its function.
 The gates that then drive nothing are removed, repeatedly, and listed by name.
 
 Placement and fill
 ~~~~~~~~~~~~~~~~~~
 
 The start database is filled.
-Filler cells are taken out only in windows where new cells and their buffers go, each new cell is placed beside its loads and drivers, and the windows are filled again.
+Filler cells are taken out only within 12 um in x and 4 um in y of each new cell and repair buffer, each new cell is placed beside its loads and drivers, and the frozen flow's finish step fills the windows again.
 No logic cell of the start database moves.
 The new registers are scan flops and are stitched into the nearest clk_smp chain, next to a sibling, so each chain's length grows by the registers it takes.
 
@@ -725,16 +726,18 @@ Clock
 ~~~~~
 
 Each new register takes the clock of its siblings: the sequencer's 12 the free-running ``clk_smp``, the tracker's ``current_flags[11:8]`` the gate ``u_point_gate`` and ``rec_flags[11:8]`` the gate ``u_record_gate``.
-The RTL states these clocks, the ECO connects each register to a final of that clock with free fanout, and ``equiv`` proves the clocks.
-A final keeps its level, so every clk_smp sink stays eight stages from the port.
-Before the script was written the load count of every final and cluster net within reach of the new registers was listed from the release 1.2 database (``runs/release_1_3.rst``).
-If no final of the right clock has room, a new final is added on a cluster net with free fanout. It is named in that record with its cluster net, the trunk net is routed first with the trunk rule, skew and the trunk report are rerun, and the ECO's ``[frozen]`` allows exactly that cell and net.
+The RTL states these clocks and ``equiv`` proves them.
+The ECO script connects each register to the nearest final with free fanout that drives register clock pins eight cells from the port, in the branch of the siblings' gate for a gated register and in the free tree otherwise.
+It never takes an LO final, which is one level early, or an SRAM final.
+The script stops with an error if no such final has room, so no clock cell is added and no trunk net changes.
+Before the script was written ``scripts/eco_clock_inventory.tcl`` listed from the release 1.2 database the load count of every final and cluster net within 150 um of the new registers' siblings (``runs/release_1_3.rst``), and every new register has a final with room.
 
 Reset
 ~~~~~
 
 The new registers reset like their siblings from ``smp_rst_n``.
-Each takes its reset from a leaf net of the domain tree with free fanout, so every reset pin stays seven buffers from the launcher.
+Each takes its reset from the nearest leaf net with free fanout among its siblings' leaves, so every reset pin stays seven buffers from the launcher.
+The script stops with an error if no such leaf has room, and the run log lists each chosen leaf with its load count.
 The leaf nets that gain a pin are released from do-not-touch, routed and held again, and the reset report rechecks their recovery, removal and transition.
 
 Routing and repair
@@ -749,10 +752,11 @@ Sign-off of the ECO
 
 ``signoff/mrx_core_overrange.toml`` (name ``mrx_core_overrange``) includes the same locked limits.
 Its ``[frozen]`` table starts from the release 1.2 final database and keeps the ports, pins, pin order, outline, placement and the clock tree's cells and places.
-The new registers, any new final, the removed dead gates and the filler cells of the windows are its only exceptions, each with its reason.
+Its exceptions name every cell and net that the ECO script adds or changes, as the script lists them, and the filler cells of the windows by master, each with its reason.
 Its own goals bound the logic cells added to 300, twice the estimate, the cells moved to none and the cells removed to the dead gates, with filler cells left out of the counts.
 ``equiv`` compares the final netlist with the clean synthesis of the patched RTL, ``rtl`` with the patched RTL, and the bench, coverage and mutants run on the patched RTL and testbench.
-The targets are those of release 1.2: setup and hold at or above zero in both modes at every corner, recovery at least +1.0 ns with removal met, skew at most 0.5 ns, no trunk failure, DRC and LVS clean, and no pin over a transition, capacitance or fanout limit.
+The targets are those of release 1.2: setup and hold at or above zero in both modes at every corner, recovery at least +1.0 ns with removal met, no trunk failure, DRC and LVS clean, and no pin over a transition, capacitance or fanout limit.
+The specification's skew limit is 0.6 ns, and the ECO keeps release 1.2's own target of 0.5 ns in the clock report and in sign-off's ``clocks``, with the LO registers counted.
 
 Mutants that the ports cannot show
 ----------------------------------

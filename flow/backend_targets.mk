@@ -119,25 +119,25 @@ endef
 
 .PHONY: reset-report
 
-reset-report: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(ECO_REPORTS)
+reset-report: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT_REPORTS)
 	$(foreach mode,func shift,$(foreach corner,$(RESET_CORNERS),\
-	  $(call reset_report,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,,$(corner),$(mode),$(ECO_REPORTS)/6_reset_$(mode)_$(corner).rpt) &&)) true
+	  $(call reset_report,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_RESULTS)/6_final.spef,,$(corner),$(mode),$(LAYOUT_REPORTS)/6_reset_$(mode)_$(corner).rpt) &&)) true
 
 # CLOCK REPORTS
 # Insertion delay, skew and utilization, and the trunk rule, are read from the final database with its
 # extracted parasitics.
 ECO_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/mrx_core/$(ECO_VARIANT)
 
-clock-report: $(ECO_RESULTS)/6_final.gds
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
-	  RUN_LOG_NAME_STEM=6_clock_report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc) SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb \
-	  CLOCK_REPORT=$(ECO_REPORTS)/6_clock_report.rpt
+clock-report: $(LAYOUT_RESULTS)/6_final.gds
+	$(BACKEND_ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=6_clock_report CLOCK_DB=$(LAYOUT_RESULTS)/6_final.odb CLOCK_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  PROJECT_SDC=$(abspath constraints/mrx_core_func.sdc) SYNTH_DB=$(LAYOUT_SYNTH_DB) \
+	  CLOCK_REPORT=$(LAYOUT_REPORTS)/6_clock_report.rpt
 
-clock-trunks: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(ECO_REPORTS)
-	$(TRUNK_REPORT) --odb $(ECO_RESULTS)/6_final.odb --report $(ECO_REPORTS)/6_clock_trunks.rpt
+clock-trunks: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT_REPORTS)
+	$(TRUNK_REPORT) --odb $(LAYOUT_RESULTS)/6_final.odb --report $(LAYOUT_REPORTS)/6_clock_trunks.rpt
 
 # METAL DENSITY
 # The chip adds metal fill over the whole die, so the block's own densities are listed beside the PDK's
@@ -150,9 +150,9 @@ DENSITY_CASES = $(CHECKS_BUILD)/density
 
 .PHONY: metal-density metal-density-bad-input
 
-metal-density: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(ECO_REPORTS)
-	$(METAL_DENSITY) --gds $< --report $(ECO_REPORTS)/6_metal_density.rpt
+metal-density: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT_REPORTS)
+	$(METAL_DENSITY) --gds $< --report $(LAYOUT_REPORTS)/6_metal_density.rpt
 
 # The complete layout must be measured and the one without Metal3 must fail with its message.
 metal-density-bad-input:

@@ -1,11 +1,22 @@
 CHECKS_BUILD = build/checks
-SCAN_ODB ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(BACKEND_RESULTS)/6_final.odb $(BACKEND_RESULTS)/5_route.odb $(ORFS_RESULTS)/3_place.odb))
 
-.PHONY: four-state scan-shift macro-reset-check checks-bad-input
+# CHECKED LAYOUT
+# The own checks read the release 1.2 ECO stage, the frozen synthesis and the frozen RTL. An ECO names its own
+# layout, netlist and RTL on the command line of a sub-make. The four-state check reads rtl/ unless
+# LAYOUT_RTL names another folder.
+LAYOUT_VARIANT = $(ECO_VARIANT)
+LAYOUT_RESULTS = $(ECO_RESULTS)
+LAYOUT_REPORTS = $(ECO_REPORTS)
+LAYOUT_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
+LAYOUT_SYNTH_DB = $(ORFS_RESULTS)/1_synth.odb
+LAYOUT_RTL =
+SCAN_ODB ?= $(firstword $(wildcard $(LAYOUT_RESULTS)/6_final.odb $(BACKEND_RESULTS)/6_final.odb $(BACKEND_RESULTS)/5_route.odb $(ORFS_RESULTS)/3_place.odb))
+
+.PHONY: four-state scan-shift macro-reset-check floorplan-check checks-bad-input
 
 # FOUR-STATE SIMULATION
 four-state:
-	$(PYTHON) scripts/four_state_check.py --build $(CHECKS_BUILD)/four_state
+	$(PYTHON) scripts/four_state_check.py $(if $(LAYOUT_RTL),--rtl $(LAYOUT_RTL) )--build $(CHECKS_BUILD)/four_state
 
 # SCAN SHIFT
 # The latest database holds the stitched chains, and the final one its netlist after every repair.
@@ -15,7 +26,14 @@ scan-shift:
 
 # SRAM INPUT RESETS
 macro-reset-check:
-	$(OPENROAD_PYTHON) scripts/macro_reset_check.py --netlist $(ORFS_RESULTS)/1_2_yosys.v
+	$(OPENROAD_PYTHON) scripts/macro_reset_check.py --netlist $(LAYOUT_NETLIST)
+
+# FLOORPLAN OF THE FINAL LAYOUT
+# The placement check of the flow, on the final database, with every cell held to the macro halos.
+floorplan-check:
+	mkdir -p $(LAYOUT_REPORTS)
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(LAYOUT_RESULTS)/6_final.odb \
+	  --floorplan $(FLOORPLAN_BUILD)/floorplan.json --config flow/config.mk --legalized | tee $(LAYOUT_REPORTS)/6_floorplan_check.rpt
 
 # OWN CHECKS ON BAD INPUT
 # Each check must fail here, with the message that names the planted fault. The clock report is given a
