@@ -53,18 +53,28 @@ picture:
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(ECO_RESULTS)/6_final.odb --png runs/reset_tree.png --resets
 
 # SIGN-OFF
-# The whole sign-off reads the ECO stage's database, and the project's own checks run on the same layout.
-# The over-range ECO is then built on that database and signed off with its own checks. Every part runs, and
+# The whole sign-off of release 1.2 reads the ECO stage's database, and the over-range ECO is built on that
+# database and signed off with its own configuration. The release 1.2 run only reads its layout, so it runs
+# beside the over-range build and run. The project's own checks follow on both layouts. Every part runs, and
 # the target fails afterwards if any part failed. The over-range configuration is not run on a layout that
 # failed to build, so that no earlier database is judged in its place.
 OWN_CHECKS = clock-report reset-report clock-trunks metal-density four-state scan-shift macro-reset-check checks-bad-input metal-density-bad-input
 
+.PHONY: signoff-runs signoff-release-run signoff-overrange-run
+
 signoff: $(ECO_RESULTS)/6_final.gds kit
 	rm -f build/signoff_failed
-	signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> build/signoff_failed
+	$(MAKE) -j2 --no-print-directory -o $(ECO_RESULTS)/6_final.gds signoff-runs
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) || echo "own checks" >> build/signoff_failed
-	$(MAKE) --no-print-directory overrange-synth flow-overrange || echo "over-range build" >> build/signoff_failed
-	grep -qsx "over-range build" build/signoff_failed || \
-	  signoff run $(OVERRANGE_CONFIG) || echo "over-range signoff run" >> build/signoff_failed
 	$(MAKE) -k --no-print-directory overrange-checks || echo "over-range own checks" >> build/signoff_failed
 	! test -e build/signoff_failed || { echo "failed: $$(cat build/signoff_failed)"; exit 1; }
+
+signoff-runs: signoff-release-run signoff-overrange-run
+
+signoff-release-run:
+	signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> build/signoff_failed
+
+signoff-overrange-run:
+	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/6_final.gds overrange-synth flow-overrange || echo "over-range build" >> build/signoff_failed
+	grep -qsx "over-range build" build/signoff_failed || \
+	  signoff run $(OVERRANGE_CONFIG) || echo "over-range signoff run" >> build/signoff_failed

@@ -4,7 +4,7 @@ ECO_VARIANT ?= eco
 BACKEND_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(BACKEND_VARIANT)
 BACKEND_REPORTS = $(BACKEND_BUILD)/reports/ihp-sg13g2/mrx_core/$(BACKEND_VARIANT)
 ECO_RESULTS = $(BACKEND_BUILD)/results/ihp-sg13g2/mrx_core/$(ECO_VARIANT)
-HANDOFF_DIR = $(BACKEND_BUILD)/handoff
+HANDOFF_DIR ?= $(BACKEND_BUILD)/handoff
 BACKEND_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
                WORK_HOME=$(BACKEND_BUILD) FLOORPLAN_DIR=$(FLOORPLAN_BUILD) KIT_DIR=$(abspath $(KIT_BUILD))
 BACKEND_SOURCES = flow/config.mk flow/backend.mk flow/clock_ndr.tcl constraints/mrx_core_func.sdc
@@ -170,7 +170,8 @@ metal-density-bad-input:
 # session of its own, because a session with several corners gives the fast view the slow clock-to-output
 # times. The SDC of each mode is the committed one as read on the final layout, written out flat with every
 # corner loaded.
-VIEWS_WORK = $(BACKEND_BUILD)/views
+VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_WORK ?= $(BACKEND_BUILD)/views
 VIEWS_OPENROAD = openroad -exit -no_splash -threads 4
 VIEWS_CORNERS = slow_1p08V_125C_aged typ_1p20V_25C fast_1p32V_m40C
 VIEWS_LIBS_slow_1p08V_125C_aged = $(abspath $(AGED_LIBS))
@@ -183,17 +184,17 @@ VIEWS_LIBS_fast_1p32V_m40C = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcel
 VIEWS_RC_slow_1p08V_125C_aged = 1.12
 VIEWS_RC_typ_1p20V_25C = 1
 VIEWS_RC_fast_1p32V_m40C = 0.88
-VIEWS_ENV = VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_WORK=$(VIEWS_WORK) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+VIEWS_ENV = VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_WORK=$(VIEWS_WORK) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
             $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBS_$(corner)="$(VIEWS_LIBS_$(corner))" \
             VIEWS_SPEF_$(corner)=$(HANDOFF_DIR)/mrx_core_$(corner).spef)
 VIEWS_SOURCES = flow/views.tcl flow/views_sdc.tcl flow/views_abstract.tcl \
                 constraints/mrx_core_func.sdc constraints/mrx_core_shift.sdc kit/age_liberty.py kit/check_aged.py
 LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-flow-views: $(ECO_RESULTS)/6_final.gds kit $(VIEWS_SOURCES)
+flow-views: $(VIEWS_RESULTS)/6_final.gds kit $(VIEWS_SOURCES)
 	rm -rf $(HANDOFF_DIR) $(VIEWS_WORK)
 	mkdir -p $(HANDOFF_DIR)/kit $(VIEWS_WORK)
-	$(foreach corner,$(VIEWS_CORNERS),sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_RC_$(corner)) PF/' $(ECO_RESULTS)/6_final.spef \
+	$(foreach corner,$(VIEWS_CORNERS),sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_RC_$(corner)) PF/' $(VIEWS_RESULTS)/6_final.spef \
 	  > $(HANDOFF_DIR)/mrx_core_$(corner).spef && grep -Fqx '*C_UNIT $(VIEWS_RC_$(corner)) PF' $(HANDOFF_DIR)/mrx_core_$(corner).spef &&) true
 	$(VIEWS_ENV) VIEWS_MODE_SDC=constraints/mrx_core_func.sdc VIEWS_SDC=$(HANDOFF_DIR)/mrx_core_func.sdc \
 	  VIEWS_SLEWS=$(VIEWS_WORK)/mrx_core_CORNER_slews.sdc $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/sdc_func.log flow/views_sdc.tcl
@@ -206,7 +207,7 @@ flow-views: $(ECO_RESULTS)/6_final.gds kit $(VIEWS_SOURCES)
 	  $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/model_$(corner).log flow/views.tcl &&) true
 	$(VIEWS_ENV) VIEWS_NETLIST=$(HANDOFF_DIR)/mrx_core.v VIEWS_PG_NETLIST=$(HANDOFF_DIR)/mrx_core_pg.v \
 	  VIEWS_LEF=$(HANDOFF_DIR)/mrx_core.lef $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/abstract.log flow/views_abstract.tcl
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/mrx_core.gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(HANDOFF_DIR)/mrx_core.gds
 	cp kit/age_liberty.py kit/check_aged.py $(AGED_LIBS) $(HANDOFF_DIR)/kit/
 
 # READ-BACK CHECKS
@@ -214,7 +215,7 @@ flow-views: $(ECO_RESULTS)/6_final.gds kit $(VIEWS_SOURCES)
 # corner against the sign-off run of the same database. OpenROAD places the LEF and the models in a test top
 # and times the port budgets through them, against the netlist's nominal timing. KLayout compares the GDS
 # with the LEF and the LEF's pins with the floorplan's edges.
-VIEWS_CHECKS = $(BACKEND_BUILD)/views_check
+VIEWS_CHECKS ?= $(BACKEND_BUILD)/views_check
 VIEWS_SIGNOFF ?= build/signoff/mrx_core/timing
 READBACK_LIBS_slow_1p08V_125C_aged = $(addprefix $(HANDOFF_DIR)/kit/,$(notdir $(AGED_LIBS)))
 READBACK_LIBS_typ_1p20V_25C = $(VIEWS_LIBS_typ_1p20V_25C)

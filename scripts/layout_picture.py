@@ -22,6 +22,8 @@ TRUNK_MACRO = (210, 210, 210)
 LAYER_COLOURS = {"Metal4": (40, 90, 220), "Metal5": (220, 40, 40)}
 RESET_COLOURS = {"Metal2": (40, 160, 90), "Metal3": (230, 150, 30), "Metal4": (40, 90, 220), "Metal5": (220, 40, 40)}
 LOWER_LAYER = (0, 0, 0)
+ECO_BACKGROUND = (215, 215, 215)
+ECO_CELL = (220, 30, 30)
 
 
 def write_png(path, width, height, pixels):
@@ -43,6 +45,7 @@ parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--trunks", action="store_true", help="draw the clock trunk nets' wires over the macros instead of the cells")
 parser.add_argument("--resets", action="store_true", help="draw the designed reset trees' wires over the macros instead of the cells")
+parser.add_argument("--eco-start", help="mark the cells that are not in this start database, over the others in grey")
 arguments = parser.parse_args()
 wires_only = arguments.trunks or arguments.resets
 
@@ -66,8 +69,15 @@ def paint(box, colour):
             pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(colour)
 
 
+start_names = None
+if arguments.eco_start:
+    start_database = odb.dbDatabase.create()
+    odb.read_db(start_database, arguments.eco_start)
+    start_names = {instance.getName() for instance in start_database.getChip().getBlock().getInsts()}
+
 # CELLS AND MACROS
 placed = 0
+marked = []
 for instance in block.getInsts():
     if not instance.isPlaced():
         continue
@@ -77,9 +87,26 @@ for instance in block.getInsts():
         continue
     if wires_only or master.isFiller() or master.getName().startswith("sg13g2_fill"):
         continue
+    if start_names is not None:
+        if instance.getName() not in start_names:
+            marked.append(instance)
+        paint(instance.getBBox(), ECO_BACKGROUND)
+        placed += 1
+        continue
     unit = instance.getName().replace(".", "/").split("/")[0]
     paint(instance.getBBox(), UNIT_COLOURS.get(unit, OTHER))
     placed += 1
+
+# ECO CELLS
+# Each new cell is drawn as a square of a few pixels, since most are smaller than one.
+for instance in marked:
+    box = instance.getBBox()
+    half = int(3 / scale)
+    centre_x = (box.xMin() + box.xMax()) // 2
+    centre_y = (box.yMin() + box.yMax()) // 2
+    paint(odb.Rect(centre_x - half, centre_y - half, centre_x + half, centre_y + half), ECO_CELL)
+if start_names is not None and not marked:
+    raise SystemExit(f"no cell of {arguments.odb} is missing from {arguments.eco_start}")
 
 
 
@@ -130,5 +157,7 @@ if arguments.resets:
     print(f"reset picture: {resets} reset tree nets of {arguments.odb} in {arguments.png}, {width} x {height}")
 elif arguments.trunks:
     print(f"trunk picture: {trunks} trunk nets of {arguments.odb} in {arguments.png}, {width} x {height}")
+elif start_names is not None:
+    print(f"ECO picture: {len(marked)} new cells of {arguments.odb} marked among {placed} in {arguments.png}, {width} x {height}")
 else:
     print(f"layout picture: {placed} cells of {arguments.odb} in {arguments.png}, {width} x {height}")

@@ -112,6 +112,11 @@ if {[llength $trunk_nets] == 0} {
   error "$::env(ECO_DB) has no clock trunk net"
 }
 
+# The global router keeps the start's guides and routes again, at the end, every net that the ECO makes or
+# changes, so it starts before the first edit.
+source $flow_dir/global_route_setup.tcl
+global_route -start_incremental
+
 # NEW REGISTERS
 # The patched synthesis maps plain flip-flops, and the frozen flow swaps each for its scan twin.
 set new_nets [dict create]
@@ -728,8 +733,6 @@ puts "Over-range ECO: [llength $touched_nets] nets touched, repair limited to th
 
 # The resizer has no extraction for the new nets, so this round repairs slew, capacitance and fanout on
 # placement estimates. Timing is repaired on the extraction of the routed round.
-source $flow_dir/global_route_setup.tcl
-global_route -start_incremental
 estimate_parasitics -placement
 source $flow_dir/release_test_pins.tcl
 repair_design_helper

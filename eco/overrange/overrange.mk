@@ -61,10 +61,43 @@ overrange-function: kit $(OVERRANGE_PATCHED)
 # The checks of release 1.2 run again on the ECO's database, with the patched RTL and its clean synthesis.
 # The clock report still takes the utilization at the floorplan from the frozen synthesis, because the ECO
 # keeps the floorplan of release 1.2.
-OVERRANGE_CHECKS = clock-report reset-report clock-trunks metal-density scan-shift four-state macro-reset-check floorplan-check
+OVERRANGE_CHECKS = clock-report reset-report clock-trunks metal-density scan-shift four-state macro-reset-check floorplan-check \
+                   overrange-inventory overrange-inventory-bad-input
 OVERRANGE_LAYOUT = LAYOUT_VARIANT=$(OVERRANGE_VARIANT) LAYOUT_RESULTS=$(OVERRANGE_RESULTS) LAYOUT_REPORTS=$(OVERRANGE_REPORTS) \
                    LAYOUT_NETLIST=$(OVERRANGE_SYNTH) LAYOUT_RTL=$(OVERRANGE_SOURCE)/rtl SCAN_ODB=$(OVERRANGE_RESULTS)/6_final.odb \
                    CHECKS_BUILD=build/checks/overrange
 
 overrange-checks:
 	$(MAKE) -k --no-print-directory $(OVERRANGE_LAYOUT) overrange-synth $(OVERRANGE_CHECKS)
+
+# VIEWS
+# The hand-off views of release 1.3 come from the ECO's database into a folder of their own, and are read
+# back against the ECO's sign-off run.
+OVERRANGE_VIEWS = VIEWS_RESULTS=$(OVERRANGE_RESULTS) HANDOFF_DIR=$(BACKEND_BUILD)/handoff_overrange \
+                  VIEWS_WORK=$(BACKEND_BUILD)/views_overrange VIEWS_CHECKS=$(BACKEND_BUILD)/views_check_overrange \
+                  VIEWS_SIGNOFF=build/signoff/mrx_core_overrange/timing
+
+.PHONY: overrange-views overrange-views-check
+
+overrange-views:
+	$(MAKE) --no-print-directory $(OVERRANGE_VIEWS) flow-views
+
+overrange-views-check:
+	$(MAKE) --no-print-directory $(OVERRANGE_VIEWS) views-check
+
+# CLOCK LOAD INVENTORY
+# The finals and cluster nets within reach of the new registers' siblings, with their loads, read from the
+# start database. The bad input is a sibling pattern that matches no register, which must fail.
+.PHONY: overrange-inventory overrange-inventory-bad-input
+
+overrange-inventory: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(OVERRANGE_REPORTS)
+	INVENTORY_DB=$(ECO_RESULTS)/6_final.odb INVENTORY_REPORT=$(OVERRANGE_REPORTS)/6_clock_inventory.rpt \
+	  openroad -exit -no_splash -threads 4 scripts/eco_clock_inventory.tcl
+
+overrange-inventory-bad-input:
+	mkdir -p $(CHECKS_BUILD)
+	! INVENTORY_DB=$(ECO_RESULTS)/6_final.odb INVENTORY_REPORT=$(abspath $(CHECKS_BUILD))/clock_inventory_bad.rpt \
+	  INVENTORY_SEQUENCER='{{u_sequencer/lock_lots$$*} 4}' \
+	  openroad -exit -no_splash -threads 4 scripts/eco_clock_inventory.tcl > $(CHECKS_BUILD)/clock_inventory_bad.log 2>&1
+	grep -q 'INVENTORY FAIL sequencer pattern u_sequencer/lock_lots\$$\* matches no register' $(CHECKS_BUILD)/clock_inventory_bad.log
