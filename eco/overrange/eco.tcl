@@ -533,6 +533,14 @@ if {[llength $pending_resets] > 0} {
     $leaf setLocation {*}$centre_point
     $leaf setPlacementStatus PLACED
     lappend new_insts $leaf
+
+    # global_connect passes over do-not-touch cells, so the leaf gets its supplies before it is held.
+    global_connect
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "$leaf_name has no net on its supply pin [[$iterm getMTerm] getName]"
+      }
+    }
     $leaf setDoNotTouch 1
     $leaf_net setDoNotTouch 1
     puts "Over-range ECO reset: $leaf_name ([$leaf_master getName]) for [llength $group] registers on [$best getName], [format %.1f [expr {$best_distance / double($micron)}]] um from its driver, [input_loads $best] loads, [expr {$depth}] buffers from [$source getName]"
@@ -541,11 +549,16 @@ if {[llength $pending_resets] > 0} {
 }
 
 # SCAN
-# Each new register joins the clk_smp chain of the nearest scan flop of the start on the same clock tree
-# branch kind, right after it. Its shift enable is that flop's, where the net has room.
+# Each new register joins a clk_smp chain right after the nearest scan flop of the start, among the chains
+# that stay within four flops of the shortest, since the chains are balanced to within one flop a chain.
+# Its shift enable is the nearest scan flop's with room on its net.
 proc scan_next {flop} {
-  # The chain's next scan data pin behind flop's output, through buffers
-  set work [list [[$flop findITerm Q] getNet]]
+  return [scan_follow [[$flop findITerm Q] getNet]]
+}
+
+proc scan_follow {start} {
+  # The chain's next scan data pin on a net, through buffers
+  set work [list $start]
   while {[llength $work] > 0} {
     set net [lindex $work 0]
     set work [lrange $work 1 end]
@@ -577,18 +590,49 @@ proc by_distance {target a b} {
   return [expr {[distance $target [centre $a]] - [distance $target [centre $b]]}]
 }
 
+set chain_of [dict create]
+set chain_length [dict create]
+set chain_root [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set length 0
+  set iterm [scan_follow [$bterm getNet]]
+  dict set chain_root $index [lindex [clock_path [[[$iterm getInst] findITerm CLK] getNet]] end]
+  while {$iterm ne "NULL"} {
+    dict set chain_of [[$iterm getInst] getName] $index
+    incr length
+    set iterm [scan_next [$iterm getInst]]
+  }
+  dict set chain_length $index $length
+}
+puts "Over-range ECO scan chains before: $chain_length"
+set balance 4
+
 set stitched [dict create]
 foreach register [dict get $patch new_registers] {
   set name [dict get $register name]
   set inst [find_inst $name]
   set clock_root [lindex [clock_path [[$inst findITerm CLK] getNet]] end]
+  set shortest {}
+  dict for {chain root} $chain_root {
+    if {$root eq $clock_root} {
+      lappend shortest [dict get $chain_length $chain]
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}$shortest]
   set best NULL
   foreach flop $scan_flops {
-    if {[dict exists $stitched [$flop getName]]} {
+    if {[dict exists $stitched [$flop getName]] || ![dict exists $chain_of [$flop getName]]} {
       continue
     }
     set d [distance [dict get $targets [$inst getName]] [centre $flop]]
     if {$best ne "NULL" && $d >= $best_distance} {
+      continue
+    }
+    set chain [dict get $chain_of [$flop getName]]
+    if {[dict get $chain_length $chain] + 1 > $shortest + $balance} {
       continue
     }
     if {[lindex [clock_path [[$flop findITerm CLK] getNet]] end] ne $clock_root} {
@@ -623,8 +667,12 @@ foreach register [dict get $patch new_registers] {
   [$inst findITerm SCE] connect $enable
   dict set stitched [$best getName] 1
   dict set stitched $name 1
-  puts "Over-range ECO scan: $name after [$best getName], before [[$best_next getInst] getName]"
+  set chain [dict get $chain_of [$best getName]]
+  dict set chain_of [$inst getName] $chain
+  dict incr chain_length $chain
+  puts "Over-range ECO scan: $name in chain $chain after [$best getName], [format %.1f [expr {$best_distance / double($micron)}]] um away"
 }
+puts "Over-range ECO scan chains after: $chain_length"
 
 # FILL WINDOWS
 # Filler cells are taken out only where new cells go: a window round each target, two cell widths and 10 um
