@@ -14,3 +14,18 @@ mrx_core,setup_slack_ns,0.88212
 mrx_core,synth_cells,56569
 mrx_core,timed_endpoints,44790
 mrx_core,wire_length_um,3.1704e+06
+mrx_core_overrange,bench_point_cycles,64
+mrx_core_overrange,cell_area_um2,1.08641e+06
+mrx_core_overrange,core_area_um2,3.29875e+06
+mrx_core_overrange,die_area_um2,3.37957e+06
+mrx_core_overrange,excepted_endpoints,1324
+mrx_core_overrange,exceptions,16
+mrx_core_overrange,hold_slack_ns,0.064495
+mrx_core_overrange,max_delays_ns,4
+mrx_core_overrange,multicycles,3
+mrx_core_overrange,period_ns,8.51
+mrx_core_overrange,power_mw,42.7031
+mrx_core_overrange,setup_slack_ns,0.845806
+mrx_core_overrange,synth_cells,56763
+mrx_core_overrange,timed_endpoints,44910
+mrx_core_overrange,wire_length_um,3.22647e+06
