@@ -42,8 +42,9 @@ function: kit
 test: model-test function ci-flow overrange-function
 
 # LAYOUT PICTURES
-# runs/placed.png is drawn from the placed database, runs/routed.png from the final GDS and runs/clock_trunks.png
-# and runs/reset_tree.png from the final database's trunk and reset tree wires, and all four are committed.
+# runs/placed.png is drawn from the placed database, runs/routed.png from the final GDS, runs/clock_trunks.png
+# and runs/reset_tree.png from the final database's trunk and reset tree wires, and runs/eco_cells.png from the
+# over-range ECO's database, and all five are committed.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 picture:
@@ -51,6 +52,8 @@ picture:
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $(ECO_RESULTS)/6_final.gds --png runs/routed.png
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(ECO_RESULTS)/6_final.odb --png runs/clock_trunks.png --trunks
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(ECO_RESULTS)/6_final.odb --png runs/reset_tree.png --resets
+	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(OVERRANGE_RESULTS)/6_final.odb --png runs/eco_cells.png \
+	  --eco-start $(ECO_RESULTS)/6_final.odb
 
 # SIGN-OFF
 # The whole sign-off of release 1.2 reads the ECO stage's database, and the over-range ECO is built on that

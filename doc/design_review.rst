@@ -284,8 +284,8 @@ A second reading of the written section, from the requirements and the plan alon
    * - E9
      - The shift constraints give no minimum input delay on the reset ports, and the integration notes give no minimum reset pulse width or reset latency.
      - minor
-     - Shift removal from the ports is timed by sign-off with an input delay of 0 ns, the most pessimistic. Pulse width and latency are listed as open in the integration notes.
-     - Sign-off's ``slack`` in shift at the fast corner.
+     - Shift removal from the ports is timed by sign-off with an input delay of 0 ns, the most pessimistic. From release 1.3 the integration notes give the minimum pulse width and each domain's reset latency, with the tree delays of the reset report.
+     - Sign-off's ``slack`` in shift at the fast corner; the reset report on the release layout.
    * - E10
      - Merging the groups of neighbouring ribs near the correction block's corner can put a cluster driver at the edge of its keep-out, with a net that detours or crosses the macro.
      - minor
@@ -325,7 +325,7 @@ A second reading of the written plan, from the requirements and the plan alone, 
      - The tracker's flag registers are gated. A new bit on a free-running final loads every cycle while the RTL loads it once a point, so ``equiv`` fails on the clocks or passes a netlist that differs from the RTL.
      - serious
      - The patched RTL keeps each new register on its siblings' clock (``current_flags[11:8]`` on ``u_point_gate``, ``rec_flags[11:8]`` on ``u_record_gate``, the sequencer's 12 free-running with the lock monitor's enables), and the ECO script connects each to a final of that gate's branch or of the free tree.
-     - ``equiv`` and ``rtl`` of ``mrx_core_overrange``, and the clock report's stage count on the ECO layout (release run).
+     - ``equiv`` and ``rtl`` of ``mrx_core_overrange``, and the clock report's stage count on the ECO layout (``runs/release_1_3.rst``).
    * - F3
      - At a fanout of 8 the finals are nearly full (7,837 registers on about 980 finals), so 20 new sinks may find no final with room, and a new final would change a trunk net.
      - serious
@@ -334,13 +334,13 @@ A second reading of the written plan, from the requirements and the plan alone, 
    * - F4
      - The start database is filled, so the first new cell has no free site, and taking out a filler breaks the goals of no cell moved and only dead gates removed.
      - serious
-     - Filler cells are taken out only in small windows round each new cell and repair buffer, and the frozen flow's finish step fills the windows again. ``[frozen]`` excepts the fillers by master, and the counts leave them out.
+     - Filler cells are taken out only in windows round each new cell and repair buffer, and the frozen flow's finish step fills the windows again, so a filler that returns to its old site keeps its name. Sign-off's ``frozen`` leaves filler cells out of the comparison and of the counts, so they need no exception.
      - ``frozen`` and the ECO's goals, ``drc`` and ``lvs`` on the ECO layout.
    * - F5
      - A new reset pin on a held leaf net cannot be routed while the reset tree is held, so it stays open.
      - minor
-     - The leaf that takes a new pin is released for the connection, its wires are routed again, and it is held again.
-     - Reset report on the ECO layout (depth, transition, recovery, removal) and ``lvs``.
+     - The net that takes a new pin is released for the connection, held again and routed again.
+     - Reset report on the ECO layout (depth, transition, recovery, removal), ``grid`` and ``lvs`` (``runs/release_1_3.rst``).
    * - F6
      - Read as the merged database's netlist, ``files.synth`` would let ``equiv`` pass a changed cone that was left out of the copy.
      - minor
@@ -359,23 +359,23 @@ A second reading of the written plan, from the requirements and the plan alone, 
    * - G2
      - ``smp_rst_n`` has 6,074 pins in finals of eight, so the tree is sure of only 6 free leaf pins against the 20 needed, and a rib balanced at 512 pins is full at every level. With the sequencer on such a rib a leaf with room may be far away or absent, and the plan gave no rule.
      - serious
-     - Each new register takes the nearest leaf net with free fanout among its siblings' leaves, seven buffers from the launcher. The script stops if no leaf has room, and the run log lists each chosen leaf with its load count.
-     - As F5, with the run log (release run).
+     - The case held: no leaf within 160 um and no cluster net within 380 um had a free pin. A new register takes a leaf with room within 100 um, and otherwise the registers get new leaf buffers of eight loads at most, fed from the nearest net of the same tree one level up with room, so every pin stays seven buffers from the launcher. The ECO added three such leaves for the 20 registers. The script stops if no net has room or a new leaf's supply pin stays open.
+     - As F5, with the ECO's log of each leaf (``runs/release_1_3.rst``).
    * - G3
      - The goal of 300 added cells counted something other than what the procedure adds. The packer's FIFO word register has a changed cone at bits 6 and 8 to 11, so its whole word and reply multiplexer for those bits is copied, about 100 gates of unchanged function. A structural compare of two ABC runs would also copy cones whose shared nodes gained fanout.
      - minor
-     - Changed registers are found by function, not structure, in ``eco/overrange/netlist_patch.py``, and a copied net reuses any start net that computes its function. The trial found 20 new registers and 7 changed register inputs (``fifo_wr_data`` bits 6 to 11 in the packer, and ``reply_value`` bit 8 in the parser for ``IDENT``) and copies 170 gates, inside the goal.
+     - Changed registers are found by function, not structure, in ``eco/overrange/netlist_patch.py``, and a copied net reuses any start net that computes its function. The trial found 20 new registers and 7 changed register inputs (``fifo_wr_data`` bits 6 to 11 in the packer, and ``reply_value`` bit 8 in the parser for ``IDENT``) and copies 176 gates, inside the goal with the repair buffers (246 cells added).
      - Counts of added and removed cells against the goals (``runs/release_1_3.rst``).
    * - G4
      - ``[frozen]`` named only the new registers, new finals, dead gates and window fillers, while the ECO also adds the new gates, the copied cones and repair buffers and changes clock finals, reset leaves and scan stitching. The check then fails on the first new gate, or does not check what the plan claims.
      - minor
-     - The exceptions name every cell and net that the ECO adds or changes, as the ECO script lists them, each with its reason.
-     - ``frozen`` of ``mrx_core_overrange``.
+     - ``[frozen]`` keeps placement and the clock tree, in which only removed, moved or resized start cells and new clock sinks count as changes. Its exceptions are the 20 new registers and the 24 dead cells by name, with the reason; the new gates and repair buffers are bounded by the goal on cells added, and the changed connections are proved by ``equiv``.
+     - ``frozen`` and ``goals`` of ``mrx_core_overrange``.
    * - G5
      - The ECO's targets gave a skew of 0.5 ns against the specification's 0.6 ns, and the LO registers may sit up to 0.5 ns before the mean, which gives 0.56 to 0.59 ns. That meets one figure and fails the other.
      - minor
      - The specification's limit stays 0.6 ns. Release 1.3 keeps its own target of 0.5 ns in the clock report and in sign-off's ``clocks``, with the LO registers counted.
-     - Clock report on the ECO layout (release run).
+     - Clock report and sign-off's ``clocks`` on the ECO layout (``runs/release_1_3.rst``).
    * - G6
      - At ``settle`` = 0 the interface called the sample at edge S - 2 the last settle sample, but there is none. With points back to back it is point k-1's last dwell sample and sets k-1's bit through the ended flags in cycle 0 of k, so a testbench written from the text labels it wrongly.
      - minor

@@ -4,12 +4,12 @@ Integration notes
 ``mrx_core`` is delivered as a hardened block of 2246.40 by 1504.44 um with its GDS, LEF, Liberty models, netlists, SPEF and SDC.
 These notes list what the chip around it must provide and what it can rely on.
 
-The block is release 1.2 (``runs/release_1_2.rst``). Every figure below comes from its layout and from the views that ``make flow-views`` wrote from it and ``make views-check`` read back, unless it names another run.
+The block is release 1.3 (``runs/release_1_3.rst``), a functional ECO on the release 1.2 layout that adds the over-range bits to the point records. Every figure below comes from its layout and from the views that ``make overrange-views`` wrote from it and ``make overrange-views-check`` read back, unless it names another run.
 
 Views
 -----
 
-``make flow-views`` writes every view into ``build/backend/handoff``.
+``make overrange-views`` writes every view into ``build/backend/handoff_overrange``.
 Corners are named as in sign-off: ``slow_1p08V_125C_aged`` (the aged slow corner, maximum RC), ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (minimum RC).
 
 .. list-table::
@@ -120,22 +120,22 @@ Arrival at the registers, counted from the block's clock pins, without OCV (``mr
      - ``clk_host`` mean (ns)
      - ``clk_host`` range (ns)
    * - slow_1p08V_125C_aged
-     - 1.522
-     - 1.252 to 1.715
+     - 1.523
+     - 1.254 to 1.716
      - 0.816
      - 0.658 to 0.865
    * - typ_1p20V_25C
-     - 0.919
-     - 0.753 to 1.047
+     - 0.920
+     - 0.754 to 1.047
      - 0.482
      - 0.390 to 0.517
    * - fast_1p32V_m40C
      - 0.634
-     - 0.524 to 0.726
+     - 0.525 to 0.726
      - 0.328
      - 0.271 to 0.355
 
-Sign-off counts from the port instead, through the ``sg13g2_buf_4`` that the SDC puts in front of it, and reads a mean latency of 1.546 ns and 0.463 ns of skew for ``clk_smp`` at the aged slow corner (the limits are 2.7 ns and 0.6 ns). The project's clock report reads 1.689 ns of insertion to the latest sink and 0.445 ns of skew.
+Sign-off counts from the port instead, through the ``sg13g2_buf_4`` that the SDC puts in front of it, and reads a mean latency of 1.547 ns and 0.462 ns of skew for ``clk_smp`` at the aged slow corner (the limits are 2.7 ns and 0.6 ns). The project's clock report reads 1.689 ns of insertion to the latest sink and 0.444 ns of skew.
 The clock pins take 0.018 to 0.020 pF (``clk_smp``) and 0.017 to 0.020 pF (``clk_host``), slow to fast corner, since each drives only its port buffer.
 
 Resets
@@ -165,8 +165,37 @@ The effects on the streams are given in ``interface.rst``.
 - A reset of clk_smp stops the sweep and clears the pipeline and registers. The SRAM tables keep their contents.
 - A reset of clk_host leaves the sweep running. Point records made meanwhile are dropped and counted in ``DROPPED``.
 - In test mode (``scan_mode`` high) both resets bypass their synchronizers and reach the flops directly.
-- Inside the block each reset reaches its flops through a designed buffer tree of fixed depth (``doc/plan.rst``, "Reset distribution"). At the aged slow corner the clk_smp domain's last flop clears or releases 2.35 ns after the synchronizer's edge, and in shift the latest flop follows ``rst_smp_n`` by 2.76 ns and ``rst_host_n`` by 3.38 ns at most.
+- Inside the block each reset reaches its flops through a designed buffer tree of fixed depth (``doc/plan.rst``, "Reset distribution"). At the aged slow corner the clk_smp domain's last flop clears or releases 2.35 ns after the synchronizer's edge, and in shift the latest clk_smp flop follows ``rst_smp_n`` by 2.75 ns. The latest clk_host flop in shift is 3.37 ns behind ``rst_smp_n``, the longest reset path into that domain.
 - Sign-off times the reset ports in shift with an input delay of 0 ns, and the slack of their removal at the fast corner is +0.124 ns (``rst_host_n``). A chip that drives them later than its clock edge has that much margin. No minimum input delay is given for them.
+
+The latency of each reset, from the pin to the last flop of each part, follows from the synchronizers and the trees.
+Edges are rising edges of the named clock, counted from the first that sees the pin's new level, and the tree delays are those of the reset report at the aged slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Part
+     - Enters reset
+     - Leaves reset
+   * - ``rst_smp_n``
+     - clk_smp domain, 6,094 pins of ``smp_rst_n``
+     - eighth ``clk_smp`` edge, last flop 2.35 ns later
+     - eighth ``clk_smp`` edge, last flop 2.35 ns later
+   * - ``rst_smp_n``
+     - clk_host halves of the FIFOs, receive port and framer
+     - second ``clk_host`` edge, last flop 1.94 ns later
+     - second ``clk_host`` edge after the clk_smp half has left reset, as seen through a two-stage synchronizer
+   * - ``rst_host_n``
+     - clk_host domain
+     - at once, without a clock, through the synchronizer's clear and the local tree (under 3.5 ns at the aged slow corner)
+     - second ``clk_host`` edge, last flop 1.94 ns later
+   * - ``rst_host_n``
+     - clk_smp halves of the FIFOs
+     - second ``clk_smp`` edge
+     - second ``clk_smp`` edge
+
+A low pulse of three ``clk_host`` cycles (60 ns) spans at least two edges of each clock, so every synchronizer takes the reset even when its first stage resolves late on the first edge. The worst case from ``rst_smp_n`` falling to the last clk_smp flop in reset is 8 x 8.51 + 2.35 = 70.4 ns.
 
 LO synthesizer
 --------------
@@ -185,12 +214,13 @@ Host stream
 - The packet stream toward the core has no minimum rate. A register read holds the parser until its reply has room in the record FIFO.
 - After any reset notice, the host resends its configuration and restarts the sweep.
 - The host must leave at least one whole packet's time between a packet cut short by its own reset and the next packet, or simply resend. The parser finds the next valid header in any case.
+- From release 1.3, word 1 of each point record also carries the over-range bits of the four channels. The revision field of ``IDENT`` tells host software whether the block sets them. Both are defined in ``interface.rst`` ("Records toward the host" and "Registers").
 
 Power
 -----
 
 The block takes its supplies only at its TopMetal2 straps (``flow/pdn.tcl``).
-``signoff/mrx_core.toml`` has no ``[power]`` table naming feed points, so sign-off fed each supply over all of its TopMetal2 pin shapes (57 for ``VDD``, 60 for ``VSS``), and these cover every strap over its whole length.
+``signoff/mrx_core_overrange.toml`` has no ``[power]`` table naming feed points, so sign-off fed each supply over all of its TopMetal2 pin shapes (57 for ``VDD``, 60 for ``VSS``), and these cover every strap over its whole length.
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +228,9 @@ The block takes its supplies only at its TopMetal2 straps (``flow/pdn.tcl``).
    * - Figure
      - Value
    * - Power on the ``workload`` run at 8.51 ns, typical corner
-     - 42.41 mW (clock 9.08 mW)
+     - 42.70 mW (clock 9.11 mW)
    * - Static drop, ``VSS``
-     - 1.11 mV (0.09%)
+     - 1.12 mV (0.09%)
    * - Static drop, ``VDD``
      - 1.25 mV (0.10%)
    * - Limit
@@ -221,12 +251,15 @@ Full scan uses eight chains, traced through the final database: chains 0 to 6 on
    * - Chain
      - Clock
      - Flops
-   * - 0 to 5
+   * - 0 and 1
      - ``clk_smp``
      - 1,028 each
-   * - 6
+   * - 2
      - ``clk_smp``
-     - 1,026
+     - 1,030
+   * - 3 to 6
+     - ``clk_smp``
+     - 1,032 each
    * - 7
      - ``clk_host``
      - 643
@@ -248,7 +281,7 @@ Port timing
 -----------
 
 Worst slack at each group of ports in the functional mode, with the SDC's 5% OCV and uncertainty, over the three corners.
-The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduce the sign-off run's worst setup and hold slack at every mode and corner within 1.2 ps.
+The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduce the sign-off run's worst setup and hold slack at every mode and corner within 1.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +292,7 @@ The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduc
      - Hold slack (ns)
    * - ADC inputs
      - 3.83 ns in, from the mean arrival
-     - 2.169 (slow)
+     - 2.162 (slow)
      - 0.123 (fast)
    * - ``lo_lock``, ``lo_step_ack``
      - valid 7.53 ns after the pin edge at the latest, changing no earlier than 2.0 ns after it
@@ -280,7 +313,7 @@ The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduc
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - 1.702 ns in and out, from the ``clk_smp`` mean arrival
      - 3.574 (slow)
-     - 0.188 (fast)
+     - 0.189 (fast)
    * - ``scan_in[7]``, ``scan_out[7]``
      - 4.0 ns in and out, from the ``clk_host`` mean arrival
      - 14.983 (slow)
@@ -305,7 +338,7 @@ Every output is driven from a register, so no arc runs from an input to an outpu
 Three properties of the models matter at the chip:
 
 - The arcs count from the block's pins. The models were written without the SDC's driving cells, because ``write_timing_model`` adds a driver's delay into every arc, the clock port's into every clock-to-output and check arc. They were written at the pin slews that those drivers give instead.
-- The arcs are nominal. ``write_timing_model`` sets the derates aside while it works, and it gives the late clock-to-output delay for hold as well. Against the flat timing with OCV the models are up to 0.34 ns optimistic at the ports (host input setup at the aged slow corner). Chip timing through the models must therefore keep the margins of the table above, or time the block flat from ``mrx_core.v``, the SPEF and the SDC.
+- The arcs are nominal. ``write_timing_model`` sets the derates aside while it works, and it gives the late clock-to-output delay for hold as well. Against the flat timing with OCV the models are up to 0.30 ns optimistic at the ports (host input setup at the aged slow corner). Chip timing through the models must therefore keep the margins of the table above, or time the block flat from ``mrx_core.v``, the SPEF and the SDC.
 - The wire of each clock root net counts twice at the chip, once in the chip driver's delay into the model's lumped pin capacitance and once inside the model. This moves the LO ports, which count from the pin edge, by 0.05 ns at the aged slow corner.
 
 Placed in a test top with the block's budgets restated at its pins, the models meet every budget at every corner.
@@ -314,7 +347,7 @@ Their port slack agrees with the flat netlist's nominal slack within 0.003 ns fo
 Kit set-up
 ----------
 
-The long-life set-up is built from the installed kit at build time (``make kit``, into ``build/kit``), and ``make flow-views`` delivers its scripts and results in ``kit/``.
+The long-life set-up is built from the installed kit at build time (``make kit``, into ``build/kit``), and ``make overrange-views`` delivers its scripts and results in ``kit/``.
 It tightens the kit's views and never loosens them.
 
 .. list-table::
@@ -339,12 +372,12 @@ The fast and typical corners use the kit's views unchanged.
 Clock-trunk report
 ------------------
 
-``make clock-trunks`` writes the per-net report of the final layout to ``build/backend/reports/ihp-sg13g2/mrx_core/eco/6_clock_trunks.rpt``: every trunk net with its rule, its wire length on each layer, its narrowest width on each layer and its pin-access pieces, and one line for each piece of Metal2 or Metal3 wire that lies more than 2 um from a pin of the net.
-On the release 1.2 layout the report reads 498 trunk nets and no failure:
+``make clock-trunks`` writes the per-net report of the final layout, and ``make overrange-checks`` runs it on the release 1.3 layout into ``build/backend/reports/ihp-sg13g2/mrx_core/overrange/6_clock_trunks.rpt``. The report lists every trunk net with its rule, its wire length on each layer, its narrowest width on each layer and its pin-access pieces, and one line for each piece of Metal2 or Metal3 wire that lies more than 2 um from a pin of the net.
+On the release 1.3 layout the report reads 498 trunk nets and no failure, as on release 1.2, since the ECO changed no trunk net:
 
 ::
 
-   Clock trunk nets of build/backend/results/ihp-sg13g2/mrx_core/eco/6_final.odb
+   Clock trunk nets of build/backend/results/ihp-sg13g2/mrx_core/overrange/6_final.odb
    498 trunk nets and 1521 leaf nets below clock ports clk_smp clk_host
    ...
    498 clock trunk nets, 0 failures
@@ -354,7 +387,7 @@ Every trunk net lies on Metal4 and Metal5 at 0.40 um beyond its pin access. Rele
 Metal density
 -------------
 
-``make metal-density`` measures Metal1 to Metal5 on the final GDS over the die and over the kit's 800 um windows (``scripts/metal_density.py``). On release 1.2, without metal fill:
+``make metal-density`` measures Metal1 to Metal5 on the final GDS over the die and over the kit's 800 um windows (``scripts/metal_density.py``). On release 1.3, without metal fill:
 
 .. list-table::
    :header-rows: 1
@@ -364,24 +397,24 @@ Metal density
      - Window min to max (%)
      - Kit rule
    * - Metal1
-     - 27.87
-     - 24.30 to 31.04
+     - 27.90
+     - 24.32 to 31.05
      - M1.j at least 35, M1.k at most 60 over the die; M1Fil.h at least 25, M1Fil.k at most 75 per window
    * - Metal2
-     - 15.82
-     - 10.64 to 21.72
+     - 15.87
+     - 10.73 to 21.74
      - M2.j/M2.k 35 to 60; M2Fil.h/M2Fil.k 25 to 75
    * - Metal3
-     - 19.32
-     - 14.09 to 25.67
+     - 19.54
+     - 14.40 to 25.82
      - M3.j/M3.k 35 to 60; M3Fil.h/M3Fil.k 25 to 75
    * - Metal4
-     - 15.89
-     - 7.43 to 24.03
+     - 15.94
+     - 7.48 to 24.04
      - M4.j/M4.k 35 to 60; M4Fil.h/M4Fil.k 25 to 75
    * - Metal5
-     - 9.47
-     - 4.98 to 14.41
+     - 9.48
+     - 5.06 to 14.42
      - M5.j/M5.k 35 to 60; M5Fil.h/M5Fil.k 25 to 75
 
 Every layer is below the die minimum, and most windows below the window minimum, so the chip's fill must cover the block.

@@ -718,9 +718,11 @@ Placement and fill
 ~~~~~~~~~~~~~~~~~~
 
 The start database is filled.
-Filler cells are taken out only within 12 um in x and 4 um in y of each new cell and repair buffer, each new cell is placed beside its loads and drivers, and the frozen flow's finish step fills the windows again.
+Each new cell is first placed at the mean of the pins that it connects, repeated so that a chain of new gates spreads between its ends.
+Filler cells are then taken out only in a window round each new cell and repair buffer, two cell widths and 10 um to either side and three rows up and down, since the free sites between the placed cells are short, and the new cells are legalized with every start cell locked.
+The frozen flow's finish step fills the windows again, and a filler that returns to its old site keeps its name.
 No logic cell of the start database moves.
-The new registers are scan flops and are stitched into the nearest clk_smp chain, next to a sibling, so each chain's length grows by the registers it takes.
+The new registers are scan flops. Each is stitched into a clk_smp chain right after the nearest scan flop of the start, among the chains that stay within four flops of the shortest, so the chains stay within the floorplan check's bound of seven flops of each other.
 
 Clock
 ~~~~~
@@ -736,24 +738,27 @@ Reset
 ~~~~~
 
 The new registers reset like their siblings from ``smp_rst_n``.
-Each takes its reset from the nearest leaf net with free fanout among its siblings' leaves, so every reset pin stays seven buffers from the launcher.
-The script stops with an error if no such leaf has room, and the run log lists each chosen leaf with its load count.
-The leaf nets that gain a pin are released from do-not-touch, routed and held again, and the reset report rechecks their recovery, removal and transition.
+Each takes its reset from the nearest leaf net with free fanout among its siblings' leaves within 100 um.
+The tree is packed at the fanout limit round the sequencer and the tracker, so where no such leaf has room the registers get new leaf buffers of eight loads at most, at their centre, each fed from the nearest net of the same tree one level up with room.
+Every reset pin therefore stays seven buffers from the launcher.
+A new leaf gets its supplies before it is held, since ``global_connect`` passes over do-not-touch cells, and the script stops if a supply pin stays open or no net has room.
+The nets that gain a pin are released from do-not-touch for the connection, held again and routed again, and the reset report rechecks their recovery, removal, depth and transition.
 
 Routing and repair
 ~~~~~~~~~~~~~~~~~~
 
-Routing is incremental: global route from the start's guides, and detailed route of the new and changed nets only, with the trunks and the reset tree held as in the frozen flow.
-Repair is limited to the new and changed nets.
-The stage writes its database as a variant of its own, from which the stock final report and GDS are made.
+Routing is incremental: the global router starts from the start's guides before the first edit and routes again every net that the ECO makes or changes, and the detailed route then routes those nets, with the trunks held as in the frozen flow.
+Repair is limited to the new and changed nets: every other net, and every start cell without a pin on them, is held while the resizer runs.
+The first round repairs slew, capacitance and fanout on placement estimates and is routed and extracted. The second round repairs setup and hold on that extraction with 0.1 ns of hold margin, and is routed again.
+Each round writes its database as a variant of its own (``overrange_first``, ``overrange``), from which the stock final report and GDS are made.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
 ``signoff/mrx_core_overrange.toml`` (name ``mrx_core_overrange``) includes the same locked limits.
 Its ``[frozen]`` table starts from the release 1.2 final database and keeps the ports, pins, pin order, outline, placement and the clock tree's cells and places.
-Its exceptions name every cell and net that the ECO script adds or changes, as the script lists them, and the filler cells of the windows by master, each with its reason.
-Its own goals bound the logic cells added to 300, twice the estimate, the cells moved to none and the cells removed to the dead gates, with filler cells left out of the counts.
+Its exceptions are the new registers, which are the only new sinks of the clock tree, and the dead cells by name, the only start cells removed, with the reason. Sign-off leaves filler cells out of the comparison and of the counts, and the new logic and repair cells are counted by the goals.
+Its own goals bound the cells added to 300, twice the estimate, repair buffers included, the cells moved and resized to none and the cells removed to the 24 dead cells.
 ``equiv`` compares the final netlist with the clean synthesis of the patched RTL, ``rtl`` with the patched RTL, and the bench, coverage and mutants run on the patched RTL and testbench.
 The targets are those of release 1.2: setup and hold at or above zero in both modes at every corner, recovery at least +1.0 ns with removal met, no trunk failure, DRC and LVS clean, and no pin over a transition, capacitance or fanout limit.
 The specification's skew limit is 0.6 ns, and the ECO keeps release 1.2's own target of 0.5 ns in the clock report and in sign-off's ``clocks``, with the LO registers counted.

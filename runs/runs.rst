@@ -254,6 +254,51 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
      - 1,083,077 (cells)
      - ``release_1_2.rst``
+   * - over-range ECO, first hand build on the release 1.2 database
+     - ECO first round, stopped in detailed placement (DPL-0036, 12 scan flops without sites)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - ``release_1_3.rst``
+   * - over-range ECO, second hand build
+     - ECO first round routed, every new net left unrouted (no global route guides)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - not measured
+     - ``release_1_3.rst``
+   * - over-range ECO, third hand build
+     - both rounds and sign-off; ``grid`` and ``ir`` failed (new reset leaves unsupplied), floorplan check failed (chains 1,028 to 1,041)
+     - +0.846 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; DRC not run to the end
+     - not recorded (run stopped before its report)
+     - ``release_1_3.rst``
+   * - over-range ECO, fourth hand build
+     - both rounds, whole sign-off of ``mrx_core_overrange`` (SIGNOFF PASS, 31 checks), own checks, views read back
+     - +0.846 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
+     - 1,086,410 (cells)
+     - ``release_1_3.rst``
+   * - release 1.3: ``make signoff`` from a clean checkout of 2f3c552
+     - both layouts, both sign-off runs (SIGNOFF PASS, 30 and 31 checks), own checks on both, views read back
+     - +0.846 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
+     - 1,086,410 (cells)
+     - ``release_1_3.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).
