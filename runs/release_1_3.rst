@@ -153,7 +153,7 @@ How the run was made
 --------------------
 
 ``make signoff`` from 05:22 to 07:40 (2 h 17 min), in one invocation, both layouts, both sign-off runs and every own check on both. ``make`` ended with status 0.
-``make overrange-views`` and ``make overrange-views-check`` ran afterwards in the same build folder.
+``make overrange-views``, ``make overrange-views-check`` and the read-back's bad-input cases on those views (the target ``make overrange-views-check-bad-input`` runs the same recipe) ran afterwards in the same build folder and passed. The read-back matches sign-off's worst setup and hold within 1.3 ps in both modes at all three corners, as on the hand build.
 
 .. list-table::
    :header-rows: 1

@@ -77,13 +77,16 @@ OVERRANGE_VIEWS = VIEWS_RESULTS=$(OVERRANGE_RESULTS) HANDOFF_DIR=$(BACKEND_BUILD
                   VIEWS_WORK=$(BACKEND_BUILD)/views_overrange VIEWS_CHECKS=$(BACKEND_BUILD)/views_check_overrange \
                   VIEWS_SIGNOFF=build/signoff/mrx_core_overrange/timing
 
-.PHONY: overrange-views overrange-views-check
+.PHONY: overrange-views overrange-views-check overrange-views-check-bad-input
 
 overrange-views:
 	$(MAKE) --no-print-directory $(OVERRANGE_VIEWS) flow-views
 
 overrange-views-check:
 	$(MAKE) --no-print-directory $(OVERRANGE_VIEWS) views-check
+
+overrange-views-check-bad-input:
+	$(MAKE) --no-print-directory $(OVERRANGE_VIEWS) views-check-bad-input
 
 # CLOCK LOAD INVENTORY
 # The finals and cluster nets within reach of the new registers' siblings, with their loads, read from the

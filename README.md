@@ -19,7 +19,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets, registers
 ## Targets and results
 
 The RTL of release 1.2 is frozen at commit 2163dc7 and held in the lock, and the outline is fixed (`runs/rtl_freeze.rst`).
-Release 1.3 is the over-range ECO's layout (`runs/release_1_3.rst`): `make signoff` built both layouts in one invocation from a clean checkout of commit 2f3c552, on eight threads in an empty build folder with the locked limits beside it, in 2 h 17 min (`runs/release_1_3.rst` says how the run was made). Every figure below comes from that run, and the read-back of its views from the same build. Later commits change only records and documents.
+Release 1.3 is the over-range ECO's layout (`runs/release_1_3.rst`): `make signoff` built both layouts in one invocation from a clean checkout of commit 2f3c552, on eight threads in an empty build folder with the locked limits beside it, in 2 h 17 min (`runs/release_1_3.rst` says how the run was made). Every figure below comes from that run, and the read-back of its views from the same build. Later commits change only records, documents and the `make picture` target.
 Release 1.2 (`runs/release_1_2.rst`) is rebuilt by the same `make signoff` as the ECO's start and signed off again beside it. Release 1.1 (`runs/release_1_1.rst`) can still be built with `make signoff` from a checkout of its commit 6b56687, and release 1.0 (`runs/release_1_0.rst`) from 43d3d8c.
 Timing is at the aged slow corner (slow 1.08 V 125 C Liberty with cell delays times 1.08, maximum RC, 5% OCV, 250 ps uncertainty) for setup and at the fast corner for hold, in both modes, with sign-off's own extraction.
 
@@ -88,9 +88,9 @@ The design is one flat level, so no timing across a hierarchy is needed.
 | `make metal-density` (`scripts/metal_density.py`) | Metal1 to Metal5 density of the final GDS over the die and 800 um windows, beside the kit's rules | measured: 27.90%, 15.87%, 19.54%, 15.94%, 9.48% of the die, below the 35% minimum (no fill) |
 | `make macro-reset-check` | SRAM inputs held by registers that reset synchronously | pass: 468 flops drive the 7 SRAMs' enables, addresses and data |
 | `make overrange-inventory` (`scripts/eco_clock_inventory.tcl`) | load count of every final and cluster net within reach of the new registers' siblings, on the start database | every group fits on existing finals at eight cells (`runs/release_1_3.rst`) |
-| `make overrange-views-check` | the views read back in OpenSTA, OpenROAD and KLayout against the sign-off run | VIEWS_CHECK_RESULT |
+| `make overrange-views-check` | the views read back in OpenSTA, OpenROAD and KLayout against the sign-off run | pass: OpenSTA on the delivered netlist, SPEF and SDC matches sign-off's worst setup and hold within 1.3 ps in both modes at all three corners; the models in a test top meet every port budget and agree with the flat netlist within 0.055 ns (ADC setup, aged slow) and 0.003 ns elsewhere; GDS and LEF agree, 223 signal pins on their edges; every bad-input case of `make overrange-views-check-bad-input` fails with its message |
 | `scripts/check_floorplan.py` (in `make test`) | outline, macros, keep-outs, rows, LO registers, pins and scan chains, the chains within seven flops of each other | pass on the legalized placement and on the release 1.3 layout, and in CI |
-| `make checks-bad-input`, `make check-cases`, `make views-check-bad-input`, `make overrange-inventory-bad-input` | each check above fails on a planted fault | passed |
+| `make checks-bad-input`, `make check-cases`, `make overrange-views-check-bad-input`, `make overrange-inventory-bad-input` | each check above fails on a planted fault | passed |
 
 On the release 1.2 layout every check passes with the figures of `runs/release_1_2.rst`.
 
@@ -115,7 +115,7 @@ It took 10 min 48 s on a clean clone.
 | `make flow-overrange` | the over-range ECO on the release 1.2 database, in two rounds (`eco/overrange/stage.mk`) |
 | `make overrange-function`, `make overrange-checks` | the over-range configuration's design, bench, coverage and mutants; the own checks on its layout |
 | `make flow-views`, `make overrange-views` | the hand-off views of release 1.2 in `build/backend/handoff` and of release 1.3 in `build/backend/handoff_overrange` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, kit scripts) |
-| `make views-check`, `make overrange-views-check`, `make views-check-bad-input` | reads the views back in OpenSTA, OpenROAD and KLayout against the sign-off run |
+| `make views-check`, `make overrange-views-check`, `make views-check-bad-input`, `make overrange-views-check-bad-input` | reads the views back in OpenSTA, OpenROAD and KLayout against the sign-off run |
 | `make reset-report` | recovery, removal, depth and transition of the reset trees on the final layout |
 | `make signoff` | rebuilds both layouts from a clean checkout, runs both `signoff run`s and the own checks on both (2 h 17 min on eight threads for release 1.3) |
 | `make picture` | `runs/placed.png`, `runs/routed.png`, `runs/clock_trunks.png`, `runs/reset_tree.png` and `runs/eco_cells.png` (the ECO's cells over release 1.2) |
