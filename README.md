@@ -54,7 +54,7 @@ The design is **signed off** as release 1.3. `make signoff` from a clean checkou
 Closed:
 - Specification, interface, design review (with the clock structure's cases C1 to C4 and K1 to K6, the reset distribution's D1 to D3 and E1 to E11, and the over-range change's F1 to F7 and G1 to G7), integration notes, and a bit-exact Python reference model with its tests.
 - All RTL at full size with `ITERATIONS` = 12, frozen, with the outline fixed from its synthesis; the over-range change as patches in `eco/overrange` (RTL, model and case generator, cases, testbench), applied by `make` to a copy in `build/overrange/src`.
-- The self-checking testbench of twelve runs, written from the specification, with the over-range window edges, each channel at both full-scale codes, resets of either domain in a flagged point and `IDENT`. In CI: lock, design, bench, coverage and mutants of both configurations.
+- The self-checking testbench of twelve runs, written from the specification, with the over-range window edges, each channel at both full-scale codes, resets of either domain in a flagged point and `IDENT`. In CI: lock, and design, bench, coverage and mutants of both configurations.
 - Scan in eight chains stitched by placement; both clock trees built by script, with every clk_smp sink but the LO registers at eight stages; the trunks routed first and alone on Metal4 and Metal5 and held through the signal route and every ECO route.
 - Each reset distributed by a designed tree (`flow/reset_tree.tcl`), seven buffers from the clk_smp synchronizer to every one of 6,094 pins in release 1.3.
 - The ECO stage (`eco/overrange/stage.mk`): netlist patch by a functional compare of the start with the patched synthesis, 20 registers and 176 copied gates added, 24 dead cells removed, new cells in cleared fill windows with every start cell in place, clocks on existing finals at full depth, three new reset leaves at full depth, scan balanced, repair limited to the touched nets, routed with the trunks held (`runs/release_1_3.rst`).
