@@ -14,20 +14,23 @@ endif
 
 help:
 	@echo "make test                CI: model tests, lock/design/bench/coverage/mutants, flow to global placement,"
-	@echo "                         early sign-off, floorplan check, design/bench/coverage/mutants of the over-range ECO"
+	@echo "                         early sign-off, floorplan check, model tests and design/bench/coverage/mutants of release 1.4"
 	@echo "make cases               regenerate tests/cases from the reference model"
 	@echo "make flow-place          flow through placement and timing repair"
-	@echo "make signoff             the whole sign-off of release 1.2 and of the over-range ECO"
-	@echo "make overrange-source    patched copy of the sources in build/overrange/src"
-	@echo "make overrange-synth     synthesis of the patched RTL"
-	@echo "make overrange-function  design, bench, coverage and mutants of the over-range ECO"
-	@echo "make overrange-checks    own checks on the over-range layout"
+	@echo "make signoff             the whole sign-off of release 1.4, with its layout built through releases 1.2 and 1.3"
+	@echo "make signoff-overrange   the sign-off of releases 1.2 and 1.3 as made for release 1.3"
+	@echo "make mends-source        patched copy of the release 1.4 sources in build/mends/src"
+	@echo "make mends-synth         synthesis of the release 1.4 RTL"
+	@echo "make mends-function      design, bench, coverage and mutants of release 1.4"
+	@echo "make mends-checks        own checks on the release 1.4 layout"
 
 include flow/flow.mk
 include mk/checks.mk
 include flow/backend_targets.mk
 include eco/overrange/overrange.mk
 include eco/overrange/stage.mk
+include eco/mends/mends.mk
+include eco/mends/stage.mk
 
 # VERIFICATION
 model-test:
@@ -39,7 +42,7 @@ cases:
 function: kit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: model-test function ci-flow overrange-function
+test: model-test function ci-flow mends-model-test mends-function
 
 # LAYOUT PICTURES
 # runs/placed.png is drawn from the placed database, runs/routed.png from the final GDS, runs/clock_trunks.png
@@ -56,16 +59,24 @@ picture:
 	  --eco-start $(ECO_RESULTS)/6_final.odb
 
 # SIGN-OFF
-# The whole sign-off of release 1.2 reads the ECO stage's database, and the over-range ECO is built on that
-# database and signed off with its own configuration. The release 1.2 run only reads its layout, so it runs
-# beside the over-range build and run. The project's own checks follow on both layouts. Every part runs, and
-# the target fails afterwards if any part failed. The over-range configuration is not run on a layout that
-# failed to build, so that no earlier database is judged in its place.
+# Release 1.4 is built on the release 1.3 database, which is built on that of release 1.2, so the whole chain is
+# rebuilt from the frozen flow and the two earlier ECO stages. Release 1.4 is signed off with its own
+# configuration, and the project's own checks run on its layout. Both parts run, and the target fails afterwards
+# if either failed. A layout that fails to build stops the target before any sign-off, so that no earlier
+# database is judged in its place.
+signoff: $(MENDS_RESULTS)/6_final.gds kit
+	rm -f build/signoff_failed
+	signoff run $(MENDS_CONFIG) || echo "signoff run" >> build/signoff_failed
+	$(MAKE) -k --no-print-directory mends-checks || echo "own checks" >> build/signoff_failed
+	! test -e build/signoff_failed || { echo "failed: $$(cat build/signoff_failed)"; exit 1; }
+
+# The sign-off of release 1.3 and of its start, release 1.2, as made at commit 2f3c552. It is not part of the
+# release 1.4 sign-off.
 OWN_CHECKS = clock-report reset-report clock-trunks metal-density four-state scan-shift macro-reset-check checks-bad-input metal-density-bad-input
 
-.PHONY: signoff-runs signoff-release-run signoff-overrange-run
+.PHONY: signoff-overrange signoff-runs signoff-release-run signoff-overrange-run
 
-signoff: $(ECO_RESULTS)/6_final.gds kit
+signoff-overrange: $(ECO_RESULTS)/6_final.gds kit
 	rm -f build/signoff_failed
 	$(MAKE) -j2 --no-print-directory -o $(ECO_RESULTS)/6_final.gds signoff-runs
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) || echo "own checks" >> build/signoff_failed

@@ -390,3 +390,64 @@ A second reading of the written plan, from the requirements and the plan alone, 
 The second reading also worked through, without finding a fault, the window at ``settle`` 0 and 10 with ``dwell`` 64 and 2047, back-to-back points at ``settle`` 0, a held advance, the last point of a sweep, continuous sweeps, an abort, each domain's reset in mid-point with an access in the first cycle after, record word 1 and ``IDENT``, the compare path (about 3.1 ns with OCV against 8.26 ns) and the reference netlist for ``equiv``.
 It recomputed the register count, the 12-bit flag path, the port edges of the window, the point rate, the sums' headroom at ``dwell`` 2047, the clock and reset depths and the cost of the new function (100 to 130 gates).
 It did not check the mixers' capture register and strobe delay against the window, the register counts under the two gates, the balance of the scan chains after stitching, whether the frozen synthesis output is taken before scan insertion, whether a detailed route of the new nets alone reaches every new pin under the release 1.2 metal, or whether ``make`` rebuilds the release 1.2 database exactly, since those need files beyond the requirements and the plan.
+
+Release 1.4 review
+------------------
+
+Release 1.4 changes the drift rule, the hold rule and the reset of the clk_smp FIFO halves, so the changed plan and interface were read again from the requirements, the plan and the interface alone.
+The reading found H1 to H9 and some unclear sentences, which were settled in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The wrapped drift takes each point's drift within half a turn on its own. When the drift between sweeps ramps through half a turn inside a sweep (T/2 - 300, T/2 - 100, then T/2 + 100 wrapped to -T/2 + 100), the prediction is two turns out at the next point and one turn out after it.
+     - moderate
+     - Accepted. A drift of half a turn between sweeps cannot be told from one of the same size in the other direction, so the tracker's range is a drift under half a turn between sweeps, which the plan now states. Within that range the wrapped drift is exact whatever branch each sweep's unwrap took.
+     - Run ``drift_branch`` and the model tests of the wrapped drift.
+   * - H2
+     - A reply and an advance can take the same room in one cycle: with no point in flight and 11 words free, the reply's check and the advance pass together, and the new point's record may find no room.
+     - minor
+     - No fix. A record that finds no room waits in the packer until the host frees 11 words, and the next advance waits for that room too, so no record is lost. Release 1.3 had the same race between a reply and an advance.
+     - Run ``reply_backpressure`` (every record of a slow host arrives) and the packer's assertion that no result arrives while one waits.
+   * - H3
+     - A reply that waits during a reset of the clk_host domain would hold the sweep for the whole reset.
+     - moderate
+     - While the record path is in reset, a waiting reply holds no advance (RTL and interface).
+     - Run ``resets`` and the host-reset cases of ``fifo_resets``.
+   * - H4
+     - The plan said that the clk_smp FIFO halves take ``rst_smp_n`` from the third stage rather than the eighth, which reads as an earlier release too, so ``host_rx_ready`` could rise while the core is in reset.
+     - moderate
+     - The halves enter reset at the third stage and leave it with the domain at the eighth, since their reset is the AND of both. The plan now says so, and ``u_smp_fifo_state_sync`` takes the two domain resets alone.
+     - Runs ``fifo_resets`` and ``resets``, the testbench's check of ``host_rx_ready`` and ``host_tx_valid`` during reset, and the reset report.
+   * - H5
+     - The new taps of the synchronizer would reach reset pins from synchronizer flops in ``scan_mode``, and the reset distribution did not name the new launcher.
+     - moderate
+     - Each tap has its own bypass mux, so in ``scan_mode`` it follows ``rst_smp_n``. The plan names ``sync_chain[2]`` as a launcher of the clk_smp FIFO halves' tree, and the reset report times its recovery and removal.
+     - Scan shift check and reset report on the release 1.4 layout, run ``scan_mode``.
+   * - H6
+     - Register reads sent back to back while the host takes records below the record rate hold the sweep for as long as they come.
+     - minor
+     - Accepted and stated in the interface. A host that needs points while it reads must read slower than it takes records.
+     - None.
+   * - H7
+     - The interface said that a reply follows once the points in flight are recorded, but with room for all it is written at once, ahead of the record of the point in flight.
+     - minor
+     - The interface gives the bound (at the latest once the points in flight are recorded and 11 words are free).
+     - Run ``reply_backpressure``.
+   * - H8
+     - ``LAST_POINT`` is taken at the advance of a sweep's last point and the next sweep's first table read is one cycle later, so a write between the two leaves the history valid for the old value.
+     - minor
+     - Accepted for this release. The window is one ``clk_smp`` cycle, the plan's rule for the history-valid state is unchanged, and a host that changes ``LAST_POINT`` during a continuous sweep must expect one sweep with the old value.
+     - None.
+   * - H9
+     - The interface does not say when a reply takes its register's value, so a read of ``HELD`` that holds an advance itself may or may not count it.
+     - minor
+     - Accepted for this release. The parser takes the value when it decodes the read, before the reply waits, so a hold that the reply causes is not in its value. The interface now says so.
+     - None.

@@ -190,6 +190,10 @@ Edges are rising edges of the named clock, counted from the first that sees the 
      - clk_host domain
      - at once, without a clock, through the synchronizer's clear and the local tree (under 3.5 ns at the aged slow corner)
      - second ``clk_host`` edge, last flop 1.94 ns later
+   * - ``rst_smp_n``
+     - clk_smp halves of the FIFOs
+     - third ``clk_smp`` edge
+     - eighth ``clk_smp`` edge, with the domain
    * - ``rst_host_n``
      - clk_smp halves of the FIFOs
      - second ``clk_smp`` edge
@@ -211,9 +215,9 @@ Host stream
 
 - Each stream moves at most one 32-bit word per ``clk_host`` cycle, 50 M words/s.
 - A sustained sweep at 64-cycle points produces one 11-word record every 545 ns, 20.2 M words/s or 40% of the record stream. The host must take them at that rate to avoid held advances. A longer dwell lowers the rate in proportion.
-- The packet stream toward the core has no minimum rate. A register read holds the parser until its reply has room in the record FIFO.
+- The packet stream toward the core has no minimum rate. A register read holds the parser until its reply has room in the record FIFO, and the sequencer holds the next advance meanwhile, so the reply follows at any host rate.
 - After any reset notice, the host resends its configuration and restarts the sweep.
-- The host must leave at least one whole packet's time between a packet cut short by its own reset and the next packet, or simply resend. The parser finds the next valid header in any case.
+- A packet cut short by a reset of either domain is lost and the next packet is taken whole, so the host resends the cut packet.
 - From release 1.3, word 1 of each point record also carries the over-range bits of the four channels. The revision field of ``IDENT`` tells host software whether the block sets them. Both are defined in ``interface.rst`` ("Records toward the host" and "Registers").
 
 Power
@@ -320,6 +324,8 @@ The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduc
      - 0.079 (fast)
 
 The hold slack of the ADC, host and clk_host scan inputs is small at the fast corner, so data at those pins must not change before the mean clock arrival.
+
+The LO outputs change 0.74 to 2.19 ns after the pin edge, around the synthesizer's clock edge. Their hold is checked at the pin edge, so the synthesizer may take the words one edge early, which is harmless since they are stable from one cycle before ``lo_strobe`` rises, and it takes ``lo_strobe`` through its two-flop synchronizer.
 
 Timing models
 -------------

@@ -173,7 +173,7 @@ The check is CRC-8 with polynomial x^8 + x^2 + x + 1 (``0x07``), initial value 0
      - correction write for channel opcode - 4: word 0 is bits 31:0 (phase offset), word 1 is bits 63:32 (magnitude gain)
    * - ``0x8``
      - 1
-     - register write: register = address[2:0] with address[8:3] zero
+     - register write: register = address[2:0]; a write whose address[8:3] is not zero is ignored
    * - ``0x9``
      - 0
      - register read: a reply record follows on the record stream
@@ -211,7 +211,7 @@ Registers
      - ``STATUS``
      - read only
      - 0
-     - [0] sweep running, [1] history valid, [24:16] index of the current point
+     - [0] sweep running, [1] history valid, [24:16] index of the current point, or of the last point started while no sweep runs (0 after reset)
    * - 3
      - ``DISCARDED``
      - read only
@@ -226,7 +226,7 @@ Registers
      - ``HELD``
      - read only
      - 0
-     - [15:0] held advances, saturating
+     - [15:0] held advances, one that an abort then cancels included, saturating
    * - 6
      - ``IDENT``
      - read only
@@ -246,6 +246,7 @@ An abort that arrives while entry 0 is still being read and divided, before poin
 A sweep without ``CONTINUOUS`` ends after ``LAST_POINT``, and ``RUN`` then reads 0.
 With ``CONTINUOUS`` set, point 0 of the next sweep follows the last point with no gap.
 ``LAST_POINT`` is read when a sweep starts, so a write during a sweep takes effect at the next sweep.
+Whether a sweep continues, and the ``LAST_POINT`` of the sweep that follows, are taken at the advance of its last point, so a write after that advance takes effect one sweep later.
 
 Records toward the host
 -----------------------
@@ -283,7 +284,7 @@ A point record holds the following words.
    * - Word
      - Contents
    * - 1
-     - [31:16] sweep number (sweeps started since reset, modulo 2^16, the first is 0), [11:8] over-range bits of channels ``a1``, ``b1``, ``b2``, ``rm`` (bit 8 ``a1``), [7:0] flags; bits 15:12 are 0
+     - [31:16] sweep number (sweeps whose point 0 has started since reset, modulo 2^16, the first is 0), [11:8] over-range bits of channels ``a1``, ``b1``, ``b2``, ``rm`` (bit 8 ``a1``), [7:0] flags; bits 15:12 are 0
    * - 2 to 5
      - magnitude of channels ``a1``, ``b1``, ``b2``, ``rm``: [31:26] shift s, [25:0] calibrated mantissa
    * - 6 to 9
@@ -305,7 +306,7 @@ A point record holds the following words.
      - ``lo_lock`` was sampled low in any dwell cycle of the point
    * - 2
      - ``HELD``
-     - the point's advance was held for room in the record FIFO
+     - the point's advance was held for room in the record FIFO, or while a register reply waited for room
    * - 3
      - ``NO_DRIFT``
      - no drift correction was applied to the point
@@ -335,6 +336,7 @@ Over-range bits
 
 A reset notice has word 1 = [0] the clk_smp domain was reset, [1] the record path was reset from the clk_host domain while the clk_smp domain was running, and words 2 to 10 zero.
 When both resets overlap, the notice may carry bit 0 alone.
+A notice that a reset of the clk_host domain empties from the record FIFO is not sent again, and the next notice carries bit 1 alone.
 A register reply has word 1 = the register's value and words 2 to 10 zero.
 
 When a reset of the clk_smp domain cuts a record short after some of its words have been taken by the host, the host side completes it with zero words to 11 words before any later word.
@@ -351,18 +353,22 @@ Table writes and datapath reads
    The host cannot place a write on an exact cycle, so it must treat a write to the entry of the point being measured, or of the point after it, as taking effect at either point.
 
 Register writes during a sweep
-   ``LAST_POINT`` is taken at the next sweep start.
+   ``LAST_POINT`` is taken at the next sweep start, or one sweep later when it is written after the advance of a sweep's last point.
    ``CONTROL`` acts as described above.
    A write to the plan, counts, correction 3 or ``LAST_POINT`` clears the history-valid state, and it stays clear until a sweep that has seen no such write since its first table read completes.
 
 Register reads
    A reply is written to the record FIFO only while the FIFO has room for it and for every point record still in flight, so a reply can wait behind point records.
+   While a reply waits for that room, the sequencer holds the next advance, so no further point record is added and the reply is written at the latest once the points in flight are recorded and the host has freed 11 words.
+   While the record path is in reset, a waiting reply holds no advance.
+   Reads sent back to back while the host takes records below the record rate hold the sweep for as long as they come.
+   The reply carries the register's value when the read is decoded, so an advance that the waiting reply holds is not counted in a ``HELD`` value that it carries.
    The parser takes no further packet while a reply waits.
 
 Backpressure
    While ``host_tx_ready`` is low the record FIFO fills.
-   The sequencer then holds the next advance, between points only, until the FIFO has room for every point record in flight.
-   No point record is dropped for lack of room.
+   The sequencer then holds the next advance, between points only, until the FIFO has room for every point record in flight, and while a register reply waits for room.
+   No point record is dropped for lack of room, and a host slower than the record rate causes held advances only.
 
 Reset of the clk_smp domain alone
    The sweep stops, the pipeline and registers are cleared, and the tables keep their contents.
@@ -376,6 +382,8 @@ Reset of the clk_smp domain alone
 Reset of the clk_host domain alone
    The sweep runs on.
    Both FIFOs are emptied.
-   Point records produced while the record path is in reset are dropped whole and counted in ``DROPPED``.
+   Point records produced while the record path is in reset are dropped whole and counted in ``DROPPED``, and so is a record that waits in the core for room when the reset comes.
+   Records already whole in the record FIFO are lost with it and are not counted.
+   A register reply already whole in the FIFO is lost too, and one not yet written follows the notice, so the host repeats a read whose reply it has not received.
    The first record afterwards is a reset notice with bit 1 set.
    The over-range bits are formed in the clk_smp domain, so the records that follow the notice carry the bits of their own points, including a point whose dwell overlapped the reset.

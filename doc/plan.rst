@@ -130,6 +130,8 @@ Hold
 The record FIFO toward the host holds 32 words, two records.
 A point is in flight from its advance until its record has been written into the FIFO.
 The next advance is taken only when the FIFO's free space, as seen by its write side, is at least 11 words for every point in flight, and it is held otherwise.
+A register reply needs 11 words for itself and 11 for every point in flight, and while it waits for that room the next advance is held as well.
+Without that, an advance would take the room each time the host freed enough for it, and a host below the record rate would never see the reply.
 A held advance waits between points only, so the points are not shortened.
 The first point after a hold carries ``HELD``.
 
@@ -190,7 +192,8 @@ For channel c with mantissa m, shift s and phase z, and the point's correction w
 3. The unwrapped phase is ``u = sext24(p[23:0])`` at the first point of a sweep, and ``u = u_prev + sext24((p - u_prev)[23:0])`` otherwise, where ``u_prev`` is the channel's unwrapped phase at the previous point and sext24 sign-extends 24 bits to 32.
 
 The history memory holds, for every point of the last complete sweep, the ``rm`` channel's unwrapped phase.
-The drift at point k is ``d = u_rm - h[k]``, modulo 2^32.
+The drift at point k is ``d = sext24((u_rm - h[k])[23:0])``, the LO drift within half a turn.
+It is wrapped because each sweep's unwrap starts again at point 0, so when point 0's phase crosses half a turn between sweeps, the unwrapped phases of the new sweep lie a whole turn from the history's.
 The tracker keeps the drifts of the two previous points and a count of them (0 to 2).
 The count is cleared before the first point of a sweep and before a point that carries ``HELD``.
 When the history is valid and the count is 2, the predicted drift is ``pred = 2 * d1 - d2``, where d1 is the latest.
@@ -202,6 +205,7 @@ History valid
 ~~~~~~~~~~~~~
 
 The history-valid state is cleared by reset, by an aborted sweep, and by a write to the plan, the counts, correction table 3 or ``LAST_POINT``.
+An abort clears it at once, so the records of the point that completes after it, and of the point before, may carry ``NO_DRIFT``.
 When the tracker finishes the last point of a sweep, it sets the state only if no such write has occurred since that sweep's first table read (the read of entry 0).
 The state is otherwise left clear.
 So the history is valid only when every entry was measured with the current plan and channel 3 calibration.
@@ -276,6 +280,12 @@ This needs ``clk_smp`` running during reset, which the ADC clock is.
 
 Each FIFO half is reset by its own domain's reset and by the other domain's reset, synchronized into its own clock on both edges.
 No half therefore changes state asynchronously under the logic that reads it.
+A half acts on its peer's pointer three of its own edges after the pointer changes (two synchronizer stages and the registered copy), so each half must enter reset before that after its peer has cleared its pointer.
+The clk_host halves enter reset at the second ``clk_host`` edge after ``rst_smp_n`` falls (20 to 40 ns, or to 60 ns when the first stage resolves late), so the clk_smp halves enter reset at the third stage of ``u_smp_reset`` (17.0 to 25.5 ns, or to 34.0 ns) rather than at the eighth, and leave it with the domain at the eighth.
+Each half is then in reset before it could act on a pointer that its peer's reset has cleared.
+The packer stops writing at the second stage, one edge earlier, so that no word is stored while a clk_smp half is in reset and no such word can reach a clk_host half that still runs.
+After ``rst_host_n`` the clk_host halves are reset at once and the clk_smp halves at the second ``clk_smp`` edge, which is also in time.
+The packer stops at that same edge, so one word may still be stored under the clk_smp half in reset. The clk_host half is in reset then and stays there until the clk_smp half has left it, and the word's slot is written again before it is read.
 The clk_host half also stays in reset until it has seen, through a synchronizer, that the clk_smp half is out of reset.
 ``host_rx_ready`` and ``host_tx_valid`` are registers of the clk_host half, so they are low while either half is in reset and change only at ``clk_host`` edges.
 The host-side framer counts the words of each record it sends, and only ``rst_host_n`` resets that count, so a record cut short by a clk_smp reset is completed with zero words.
@@ -555,6 +565,8 @@ The clk_host synchronizer and the two cross-domain synchronizers stay where plac
 Each cross-domain synchronizer takes its reset port directly, so the host side still sees ``rst_smp_n`` through its own two ``clk_host`` stages from the port, ahead of the core's eight.
 The only reset signal taken from a tree is the clk_smp FIFO half's reset, which crosses into clk_host through ``u_smp_fifo_state_sync`` to hold the host half until the core side is out of reset.
 The gates that combine both domains' resets for the FIFO halves are loads of the nets that feed them, and their outputs get local trees.
+The clk_smp halves' gate also takes the third stage of ``u_smp_reset`` (``sync_chain[2]``) through a bypass mux of its own, and the packer's stop takes the second stage (``sync_chain[1]``) through another, so in ``scan_mode`` both follow ``rst_smp_n`` as the other resets do.
+``u_smp_fifo_state_sync`` takes the gate's two domain resets alone, since the third stage never leaves reset after the eighth.
 
 Domain tree
 ~~~~~~~~~~~
@@ -664,7 +676,7 @@ A clk_smp cycle of 8.51 ns at the aged slow corner leaves about 7.4 ns for logic
 Every stage is designed for about 6.0 ns at the stock slow Liberty, which is 6.5 ns after aging.
 The two-cycle SRAM read has 17.0 ns for an access of 6.4 to 6.7 ns before aging. Its hold check stays on the launch edge (a multicycle of 2 for setup and 1 for hold).
 The LO port is judged at the register's clock pin. An input settles at most 7.53 ns after our root edge and an output is due 4.98 ns after it, because the synthesizer's clock reaches it 2.0 ns after our root and the budget is 5.53 ns each way against that clock.
-The SDC writes these as delays against ``clk_smp`` (7.53 ns in, 3.53 ns out), which times exactly the paths that a virtual clock with 2.0 ns of source latency would.
+The SDC writes these as delays against ``clk_smp`` (7.53 ns in, 3.53 ns out), which times exactly the paths that a virtual clock with 2.0 ns of source latency would for setup. The outputs' hold is checked at our root edge, because the words are stable from one cycle before ``lo_strobe`` rises until the next advance and the synthesizer acts once on that rising edge, as the SDC says.
 Crossings between the clocks are bounded at 4.0 ns without clock latency, under half the clk_smp period.
 
 Size
@@ -789,3 +801,9 @@ A wrapper whose ``read_launched`` keeps its value through the reset fails the ca
 The clear itself is checked in the four-state simulation.
 Late in each clk_smp reset, ``tests/four_state_tb.sv`` reads every capture register by hierarchical reference and fails unless it is zero.
 Without the clear, ``u_plan_ram.rd_data`` is unknown at the power-up reset and keeps an earlier word through the later ones.
+
+The packer's stop has a survivor of the same kind in the mutant draw of release 1.4 (number 9): the write enable that ignores ``fifo_in_reset`` and so writes one word more after the stop.
+That word goes into the slot under the write pointer at the edge after the clk_smp half has entered reset, so the pointer does not move and the slot is written again before it is read.
+After ``rst_smp_n`` that edge is 25.5 to 34.0 ns after the pin falls, and the clk_host half's last load that counts is at its first edge, at most 20 ns after it, so the host never takes the word.
+After ``rst_host_n`` of the minimum width both halves are in reset at that edge.
+The word would only reach the host after a pulse of ``rst_host_n`` shorter than the minimum, which the testbench does not drive.
