@@ -410,22 +410,22 @@ The reading found H1 to H9 and some unclear sentences, which were settled in the
      - The wrapped drift takes each point's drift within half a turn on its own. When the drift between sweeps ramps through half a turn inside a sweep (T/2 - 300, T/2 - 100, then T/2 + 100 wrapped to -T/2 + 100), the prediction is two turns out at the next point and one turn out after it.
      - moderate
      - Accepted. A drift of half a turn between sweeps cannot be told from one of the same size in the other direction, so the tracker's range is a drift under half a turn between sweeps, which the plan now states. Within that range the wrapped drift is exact whatever branch each sweep's unwrap took.
-     - Run ``drift_branch`` and the model tests of the wrapped drift.
+     - Case ``drift_across_turn`` of run ``history`` (0.49, 0.51 and 0.49 turn in three sweeps) and the model test of the wrapped drift.
    * - H2
      - A reply and an advance can take the same room in one cycle: with no point in flight and 11 words free, the reply's check and the advance pass together, and the new point's record may find no room.
      - minor
      - No fix. A record that finds no room waits in the packer until the host frees 11 words, and the next advance waits for that room too, so no record is lost. Release 1.3 had the same race between a reply and an advance.
-     - Run ``reply_backpressure`` (every record of a slow host arrives) and the packer's assertion that no result arrives while one waits.
+     - Case ``replies_to_slow_host`` of run ``backpressure`` (every record of a slow host arrives) and the packer's assertion that no result arrives while one waits.
    * - H3
      - A reply that waits during a reset of the clk_host domain would hold the sweep for the whole reset.
-     - moderate
-     - While the record path is in reset, a waiting reply holds no advance (RTL and interface).
-     - Run ``resets`` and the host-reset cases of ``fifo_resets``.
+     - minor
+     - No change. While the record path is in reset the clk_smp FIFO half reads 32 free words, so a waiting reply lacks room only while two points are in flight, and then holds one advance until the older point's record comes out of the pipeline and is dropped. The interface states it. A gate of the hold by the record path's reset was tried and dropped, because it put the reset synchronizer's stage tap at the midpoint in front of the sequencer's enables and missed setup by 0.257 ns at sign-off.
+     - Case ``reset_while_record_waits`` of run ``backpressure`` and the ``rst_host_n`` resets of case ``resets_in_record_write`` in run ``resets``.
    * - H4
      - The plan said that the clk_smp FIFO halves take ``rst_smp_n`` from the third stage rather than the eighth, which reads as an earlier release too, so ``host_rx_ready`` could rise while the core is in reset.
      - moderate
      - The halves enter reset at the third stage and leave it with the domain at the eighth, since their reset is the AND of both. The plan now says so, and ``u_smp_fifo_state_sync`` takes the two domain resets alone.
-     - Runs ``fifo_resets`` and ``resets``, the testbench's check of ``host_rx_ready`` and ``host_tx_valid`` during reset, and the reset report.
+     - Case ``resets_in_record_write`` of run ``resets`` (``rst_smp_n`` falling 30 to 40 cycles after a strobe), the testbench's check of ``host_rx_ready`` and ``host_tx_valid`` during reset, and the reset report.
    * - H5
      - The new taps of the synchronizer would reach reset pins from synchronizer flops in ``scan_mode``, and the reset distribution did not name the new launcher.
      - moderate
@@ -440,7 +440,7 @@ The reading found H1 to H9 and some unclear sentences, which were settled in the
      - The interface said that a reply follows once the points in flight are recorded, but with room for all it is written at once, ahead of the record of the point in flight.
      - minor
      - The interface gives the bound (at the latest once the points in flight are recorded and 11 words are free).
-     - Run ``reply_backpressure``.
+     - Case ``replies_to_slow_host`` of run ``backpressure``, with the bound of the interface.
    * - H8
      - ``LAST_POINT`` is taken at the advance of a sweep's last point and the next sweep's first table read is one cycle later, so a write between the two leaves the history valid for the old value.
      - minor

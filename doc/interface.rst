@@ -359,8 +359,9 @@ Register writes during a sweep
 
 Register reads
    A reply is written to the record FIFO only while the FIFO has room for it and for every point record still in flight, so a reply can wait behind point records.
-   While a reply waits for that room, the sequencer holds the next advance, so no further point record is added and the reply is written at the latest once the points in flight are recorded and the host has freed 11 words.
-   While the record path is in reset, a waiting reply holds no advance.
+   While a reply waits for that room, the sequencer holds the next advance from the following cycle on, so at most one further point record is added and the reply is written at the latest once the points in flight are recorded and the host has freed 11 words.
+   The reply then reaches the host within two point lengths (``settle`` + ``dwell`` cycles each) of the read's arrival, plus the time that the host takes to take 43 words (a full record FIFO and the reply) and under 50 cycles for the crossings, at any host rate.
+   While the record path is in reset, the record FIFO reads as empty, so a waiting reply holds an advance only while two points are in flight, until the older point's record is dropped.
    Reads sent back to back while the host takes records below the record rate hold the sweep for as long as they come.
    The reply carries the register's value when the read is decoded, so an advance that the waiting reply holds is not counted in a ``HELD`` value that it carries.
    The parser takes no further packet while a reply waits.

@@ -130,7 +130,7 @@ Hold
 The record FIFO toward the host holds 32 words, two records.
 A point is in flight from its advance until its record has been written into the FIFO.
 The next advance is taken only when the FIFO's free space, as seen by its write side, is at least 11 words for every point in flight, and it is held otherwise.
-A register reply needs 11 words for itself and 11 for every point in flight, and while it waits for that room the next advance is held as well.
+A register reply needs 11 words for itself and 11 for every point in flight, and while it waits for that room the next advance is held as well, from the cycle after the reply starts to wait. The hold is a register of the packer, because it reaches every enable of the next-point words, and an advance in the cycle in which the reply starts to wait only adds a point in flight for the reply to wait for.
 Without that, an advance would take the room each time the host freed enough for it, and a host below the record rate would never see the reply.
 A held advance waits between points only, so the points are not shortened.
 The first point after a hold carries ``HELD``.

@@ -237,6 +237,7 @@ puts "Release 1.4 ECO: [llength [dict get $patch new_registers]] registers and $
 # logic that the patch found. Pins of a reset tree that keep the old function move to the old driver on a net
 # of their own, and the old driver goes only if nothing is left on it.
 set old_drivers {}
+set anchors [dict create]
 foreach redrive [dict get $patch redrives] {
   set root [find_net [dict get $redrive root]]
   if {$root eq "NULL"} {
@@ -252,6 +253,14 @@ foreach redrive [dict get $patch redrives] {
   if {$old_driver eq "NULL"} {
     error "net [$root getName] has no driver"
   }
+  # A held root is not repaired, and the new gate drives its tree more weakly than the old driver did (0.9006 ns
+  # at the tree's buffers against the 0.9 ns limit), so a buf_8 at the old driver's place drives the root.
+  set root_buffer NULL
+  if {[$root isDoNotTouch]} {
+    set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_mends_root_buffer_[llength $new_insts]]
+    lappend new_insts $root_buffer
+    dict set anchors [$root_buffer getName] [centre [$old_driver getInst]]
+  }
   set held [$root isDoNotTouch]
   $root setDoNotTouch 0
   # Copied gates that read the new function read it from the net.
@@ -263,7 +272,14 @@ foreach redrive [dict get $patch redrives] {
   }
   $old_driver disconnect
   $new_driver disconnect
-  $new_driver connect $root
+  if {$root_buffer eq "NULL"} {
+    $new_driver connect $root
+  } else {
+    set buffer_net [new_net [$root_buffer getName]_in]
+    $new_driver connect $buffer_net
+    [$root_buffer findITerm A] connect $buffer_net
+    [$root_buffer findITerm X] connect $root
+  }
   $root setDoNotTouch $held
   dict unset new_nets [$new_net getName]
   odb::dbNet_destroy $new_net
@@ -372,6 +388,33 @@ for {set round 0} {$round < 8} {incr round} {
     if {[llength $xs] > 0} {
       dict set targets [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+# Held nets are not buffered by the repair below, so a new cell that drives a held net takes the old driver's
+# place, and one that reads a held net sits beside that net's driver. The new cell's other nets, which repair
+# may buffer, then make the distance.
+foreach inst $new_insts {
+  set name [$inst getName]
+  if {[dict exists $anchors $name]} {
+    dict set targets $name [dict get $anchors $name]
+    puts "Release 1.4 ECO: $name placed at the old driver of its held output net"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![$net isDoNotTouch]} {
+      continue
+    }
+    set driver_iterm [net_output_iterm $net]
+    if {$driver_iterm eq "NULL"} {
+      continue
+    }
+    set driver [$driver_iterm getInst]
+    if {$driver ni $new_insts && [$driver getPlacementStatus] ne "NONE"} {
+      dict set targets $name [centre $driver]
+      puts "Release 1.4 ECO: $name placed beside [$driver getName], the driver of its held input net [$net getName]"
+      break
     }
   }
 }

@@ -70,12 +70,14 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Hold is repaired with 0.1 ns in hand, as in the frozen ECO, because the route that follows moves wires.
+# The test pins stay at 0 here, unlike the frozen ECO's round. The new data paths from the reset synchronizer's
+# stage taps pass bypass muxes that take rst_smp_n in scan_mode, so with the test pins free the repair would
+# time a path from the reset port to the sequencer's enables at the functional period. That path exists only in
+# shift, at its 50 ns period, and no scan path is new.
 source $flow_dir/global_route_setup.tcl
 global_route -start_incremental
-source $flow_dir/release_test_pins.tcl
 set ::env(HOLD_SLACK_MARGIN) 0.1
 repair_timing_helper
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 foreach object $held {
   $object setDoNotTouch 0
 }

@@ -166,7 +166,7 @@ diff -ru -x __pycache__ a/rtl/reset_sync.sv b/rtl/reset_sync.sv
  endmodule
 diff -ru -x __pycache__ a/rtl/result_packer.sv b/rtl/result_packer.sv
 --- a/rtl/result_packer.sv	2026-12-23 20:02:43.602689578 +0000
-+++ b/rtl/result_packer.sv	2026-12-23 21:24:11.165676736 +0000
++++ b/rtl/result_packer.sv	2026-12-23 23:26:51.916220682 +0000
 @@ -18,13 +18,14 @@
    input  logic [8:0]       reply_register,
    input  logic [31:0]      reply_value,
@@ -183,15 +183,23 @@ diff -ru -x __pycache__ a/rtl/result_packer.sv b/rtl/result_packer.sv
    output logic             record_done,
    output logic [15:0]      dropped_count
  );
-@@ -212,6 +213,8 @@
- 
+@@ -213,6 +214,16 @@
    // The reply is acknowledged with its last word, after which the parser may change its value.
    assign reply_ack = last_word & (kind == REGISTER_REPLY);
-+  // While the record path is in reset, points are dropped and the reply waits for the reset alone.
-+  assign reply_waiting = reply_req & ~reply_fits & ~(writing & (kind == REGISTER_REPLY)) & ~fifo_in_reset;
  
++  // The hold is registered because it reaches every enable of the sequencer's next-point words. An advance in
++  // the cycle that a reply starts to wait only adds one point in flight, which the reply then also waits for.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      reply_waiting <= 1'b0;
++    end else begin
++      reply_waiting <= reply_req & ~reply_fits & ~start_reply & ~(writing & (kind == REGISTER_REPLY));
++    end
++  end
++
    // DONE AND DROPPED
    // A point record cut by the reset is lost with the FIFO contents, so it counts as dropped.
+   logic point_lost;
 diff -ru -x __pycache__ a/rtl/sweep_sequencer.sv b/rtl/sweep_sequencer.sv
 --- a/rtl/sweep_sequencer.sv	2026-12-23 20:02:43.603353251 +0000
 +++ b/rtl/sweep_sequencer.sv	2026-12-23 20:17:25.991891883 +0000
