@@ -14,6 +14,21 @@ mrx_core,setup_slack_ns,0.88212
 mrx_core,synth_cells,56569
 mrx_core,timed_endpoints,44790
 mrx_core,wire_length_um,3.1704e+06
+mrx_core_mends,bench_point_cycles,64
+mrx_core_mends,cell_area_um2,1.08609e+06
+mrx_core_mends,core_area_um2,3.29875e+06
+mrx_core_mends,die_area_um2,3.37957e+06
+mrx_core_mends,excepted_endpoints,1324
+mrx_core_mends,exceptions,16
+mrx_core_mends,hold_slack_ns,0.063821
+mrx_core_mends,max_delays_ns,4
+mrx_core_mends,multicycles,3
+mrx_core_mends,period_ns,8.51
+mrx_core_mends,power_mw,42.7096
+mrx_core_mends,setup_slack_ns,0.566248
+mrx_core_mends,synth_cells,56619
+mrx_core_mends,timed_endpoints,44916
+mrx_core_mends,wire_length_um,3.22964e+06
 mrx_core_overrange,bench_point_cycles,64
 mrx_core_overrange,cell_area_um2,1.08641e+06
 mrx_core_overrange,core_area_um2,3.29875e+06
