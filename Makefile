@@ -46,8 +46,8 @@ test: model-test function ci-flow mends-model-test mends-function
 
 # LAYOUT PICTURES
 # runs/placed.png is drawn from the placed database, runs/routed.png from the final GDS, runs/clock_trunks.png
-# and runs/reset_tree.png from the final database's trunk and reset tree wires, and runs/eco_cells.png from the
-# over-range ECO's database, and all five are committed.
+# and runs/reset_tree.png from the final database's trunk and reset tree wires, runs/eco_cells.png from the
+# over-range ECO's database and runs/mends_cells.png from release 1.4's, and all six are committed.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 picture:
@@ -57,6 +57,8 @@ picture:
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(ECO_RESULTS)/6_final.odb --png runs/reset_tree.png --resets
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(OVERRANGE_RESULTS)/6_final.odb --png runs/eco_cells.png \
 	  --eco-start $(ECO_RESULTS)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(MENDS_RESULTS)/6_final.odb --png runs/mends_cells.png \
+	  --eco-start $(OVERRANGE_RESULTS)/6_final.odb
 
 # SIGN-OFF
 # Release 1.4 is built on the release 1.3 database, which is built on that of release 1.2, so the whole chain is
