@@ -254,8 +254,8 @@ A second reading of the written section, from the requirements and the plan alon
    * - E3
      - A FIFO half's pointers can jump while the other half still runs. With ``rst_host_n`` alone, the host half clears its write pointer asynchronously, and the clk_smp half may read a multi-bit change of the Gray pointer through its synchronizer before its own reset arrives two ``clk_smp`` edges later.
      - serious
-     - No change needed for this case: the FIFO registers the synchronized write pointer once more, so the read half can act on a cleared pointer no earlier than the fourth ``clk_smp`` edge, while its reset arrives at the second. The RTL is frozen for this release.
-     - A port-level simulation sweep outside the bench, since its twelve runs are at their limit: ``rst_host_n`` alone with the receive FIFO empty at pointers 5, 11 and 21 and in mid-traffic, a 20 ns ``rst_host_n`` pulse, and ``rst_smp_n`` alone with the transmit FIFO holding words, each at 580 reset phases against both clocks, with and without a model of late synchronizer capture. No port showed a stale word. The sweep did find that on ``rst_smp_n`` alone one or two stale receive-FIFO words reach the parser in the last cycles before the clk_smp domain enters reset, with no effect at a port; this is listed as a weakness in the README.
+     - No change needed for this case: the FIFO registers the synchronized write pointer once more, so the read half can act on a cleared pointer no earlier than the fourth ``clk_smp`` edge, while its reset arrives at the second. The case of ``rst_smp_n`` alone, below, is mended in release 1.4, where the clk_smp halves enter reset at the third stage of the synchronizer.
+     - A port-level simulation sweep outside the bench, since its twelve runs are at their limit: ``rst_host_n`` alone with the receive FIFO empty at pointers 5, 11 and 21 and in mid-traffic, a 20 ns ``rst_host_n`` pulse, and ``rst_smp_n`` alone with the transmit FIFO holding words, each at 580 reset phases against both clocks, with and without a model of late synchronizer capture. No port showed a stale word. The sweep did find that on ``rst_smp_n`` alone one or two stale receive-FIFO words reach the parser in the last cycles before the clk_smp domain enters reset, with no effect at a port. Release 1.4 mends it (case ``resets_in_record_write`` of run ``resets``).
    * - E4
      - Read as bypassing only the two domain synchronizers in shift, a value shifted through a cross-domain synchronizer could drive a FIFO half's reset and clear the chain through it.
      - none

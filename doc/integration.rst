@@ -4,12 +4,12 @@ Integration notes
 ``mrx_core`` is delivered as a hardened block of 2246.40 by 1504.44 um with its GDS, LEF, Liberty models, netlists, SPEF and SDC.
 These notes list what the chip around it must provide and what it can rely on.
 
-The block is release 1.3 (``runs/release_1_3.rst``), a functional ECO on the release 1.2 layout that adds the over-range bits to the point records. Every figure below comes from its layout and from the views that ``make overrange-views`` wrote from it and ``make overrange-views-check`` read back, unless it names another run.
+The block is release 1.4 (``runs/release_1_4.rst``), a functional ECO on the release 1.3 layout that mends the drift removal, the register reply under a slow host and the reset of the FIFO halves. Release 1.3 added the over-range bits to the point records. Every figure below comes from the release 1.4 layout and from the views that ``make mends-views`` wrote from it and ``make mends-views-check`` read back, unless it names another run.
 
 Views
 -----
 
-``make overrange-views`` writes every view into ``build/backend/handoff_overrange``.
+``make mends-views`` writes every view into ``build/backend/handoff_mends``.
 Corners are named as in sign-off: ``slow_1p08V_125C_aged`` (the aged slow corner, maximum RC), ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (minimum RC).
 
 .. list-table::
@@ -22,7 +22,7 @@ Corners are named as in sign-off: ``slow_1p08V_125C_aged`` (the aged slow corner
    * - ``mrx_core.lef``
      - outline, signal pins on their edges, ``VDD`` and ``VSS`` on every TopMetal1 and TopMetal2 stripe, obstruction on Metal1 to Metal5 over the whole block
    * - ``mrx_core_<corner>.lib``
-     - timing model of the functional mode, one for each corner
+     - timing model of the functional mode, one for each corner, each written in an OpenROAD session of its own with only that corner loaded
    * - ``mrx_core_<corner>_clock.rpt``
      - clock arrival at the registers, counted from the block's clock pins
    * - ``mrx_core.v``
@@ -160,7 +160,7 @@ The effects on the streams are given in ``interface.rst``.
      - through a two-stage synchronizer on ``clk_host``
      - a low pulse of at least three ``clk_host`` cycles (60 ns)
 
-- A reset of either domain also resets both halves of each FIFO, through synchronizers in the other clock.
+- A reset of either domain also resets both halves of each FIFO, through synchronizers in the other clock. After ``rst_smp_n`` the clk_smp halves enter reset at the third ``clk_smp`` edge, ahead of the domain, so that no half acts on a pointer that its peer's reset has cleared.
 - ``host_rx_ready`` and ``host_tx_valid`` stay low while either domain is in reset, and for at most five ``clk_host`` cycles plus eight ``clk_smp`` cycles after both have left it. No word moves in that time.
 - A reset of clk_smp stops the sweep and clears the pipeline and registers. The SRAM tables keep their contents.
 - A reset of clk_host leaves the sweep running. Point records made meanwhile are dropped and counted in ``DROPPED``.
@@ -179,7 +179,7 @@ Edges are rising edges of the named clock, counted from the first that sees the 
      - Enters reset
      - Leaves reset
    * - ``rst_smp_n``
-     - clk_smp domain, 6,094 pins of ``smp_rst_n``
+     - clk_smp domain, 6,095 pins of ``smp_rst_n``
      - eighth ``clk_smp`` edge, last flop 2.35 ns later
      - eighth ``clk_smp`` edge, last flop 2.35 ns later
    * - ``rst_smp_n``
@@ -348,12 +348,12 @@ Three properties of the models matter at the chip:
 - The wire of each clock root net counts twice at the chip, once in the chip driver's delay into the model's lumped pin capacitance and once inside the model. This moves the LO ports, which count from the pin edge, by 0.05 ns at the aged slow corner.
 
 Placed in a test top with the block's budgets restated at its pins, the models meet every budget at every corner.
-Their port slack agrees with the flat netlist's nominal slack within 0.003 ns for the LO, host and scan ports and 0.055 ns for the ADC ports (setup at the aged slow corner).
+Their port slack agrees with the flat netlist's nominal slack within 0.003 ns for the LO, host and scan ports and 0.056 ns for the ADC ports (setup at the aged slow corner).
 
 Kit set-up
 ----------
 
-The long-life set-up is built from the installed kit at build time (``make kit``, into ``build/kit``), and ``make overrange-views`` delivers its scripts and results in ``kit/``.
+The long-life set-up is built from the installed kit at build time (``make kit``, into ``build/kit``), and ``make mends-views`` delivers its scripts and results in ``kit/``.
 It tightens the kit's views and never loosens them.
 
 .. list-table::
@@ -378,12 +378,12 @@ The fast and typical corners use the kit's views unchanged.
 Clock-trunk report
 ------------------
 
-``make clock-trunks`` writes the per-net report of the final layout, and ``make overrange-checks`` runs it on the release 1.3 layout into ``build/backend/reports/ihp-sg13g2/mrx_core/overrange/6_clock_trunks.rpt``. The report lists every trunk net with its rule, its wire length on each layer, its narrowest width on each layer and its pin-access pieces, and one line for each piece of Metal2 or Metal3 wire that lies more than 2 um from a pin of the net.
-On the release 1.3 layout the report reads 498 trunk nets and no failure, as on release 1.2, since the ECO changed no trunk net:
+``make clock-trunks`` writes the per-net report of the final layout, and ``make mends-checks`` runs it on the release 1.4 layout into ``build/backend/reports/ihp-sg13g2/mrx_core/mends/6_clock_trunks.rpt``. The report lists every trunk net with its rule, its wire length on each layer, its narrowest width on each layer and its pin-access pieces, and one line for each piece of Metal2 or Metal3 wire that lies more than 2 um from a pin of the net.
+On the release 1.4 layout the report reads 498 trunk nets and no failure, as on releases 1.2 and 1.3, since neither ECO changed a trunk net:
 
 ::
 
-   Clock trunk nets of build/backend/results/ihp-sg13g2/mrx_core/overrange/6_final.odb
+   Clock trunk nets of build/backend/results/ihp-sg13g2/mrx_core/mends/6_final.odb
    498 trunk nets and 1521 leaf nets below clock ports clk_smp clk_host
    ...
    498 clock trunk nets, 0 failures
@@ -393,7 +393,7 @@ Every trunk net lies on Metal4 and Metal5 at 0.40 um beyond its pin access. Rele
 Metal density
 -------------
 
-``make metal-density`` measures Metal1 to Metal5 on the final GDS over the die and over the kit's 800 um windows (``scripts/metal_density.py``). On release 1.3, without metal fill:
+``make metal-density`` measures Metal1 to Metal5 on the final GDS over the die and over the kit's 800 um windows (``scripts/metal_density.py``). On release 1.4, without metal fill:
 
 .. list-table::
    :header-rows: 1
@@ -407,20 +407,20 @@ Metal density
      - 24.32 to 31.05
      - M1.j at least 35, M1.k at most 60 over the die; M1Fil.h at least 25, M1Fil.k at most 75 per window
    * - Metal2
-     - 15.87
-     - 10.73 to 21.74
+     - 15.86
+     - 10.73 to 21.75
      - M2.j/M2.k 35 to 60; M2Fil.h/M2Fil.k 25 to 75
    * - Metal3
-     - 19.54
-     - 14.40 to 25.82
+     - 19.55
+     - 14.42 to 25.85
      - M3.j/M3.k 35 to 60; M3Fil.h/M3Fil.k 25 to 75
    * - Metal4
      - 15.94
      - 7.48 to 24.04
      - M4.j/M4.k 35 to 60; M4Fil.h/M4Fil.k 25 to 75
    * - Metal5
-     - 9.48
-     - 5.06 to 14.42
+     - 9.49
+     - 5.06 to 14.44
      - M5.j/M5.k 35 to 60; M5Fil.h/M5Fil.k 25 to 75
 
 Every layer is below the die minimum, and most windows below the window minimum, so the chip's fill must cover the block.

@@ -553,7 +553,7 @@ Three nets qualify in this design.
    * - ``smp_fifo_rst_n``
      - reset gate of the clk_smp FIFO halves
      - 86
-     - local tree, two buffers
+     - local tree, two buffers, behind a root buffer from release 1.4
 
 Launchers and their place
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -774,6 +774,38 @@ Its own goals bound the cells added to 300, twice the estimate, repair buffers i
 ``equiv`` compares the final netlist with the clean synthesis of the patched RTL, ``rtl`` with the patched RTL, and the bench, coverage and mutants run on the patched RTL and testbench.
 The targets are those of release 1.2: setup and hold at or above zero in both modes at every corner, recovery at least +1.0 ns with removal met, no trunk failure, DRC and LVS clean, and no pin over a transition, capacitance or fanout limit.
 The specification's skew limit is 0.6 ns, and the ECO keeps release 1.2's own target of 0.5 ns in the clock report and in sign-off's ``clocks``, with the LO registers counted.
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 mends the drift rule, the reply hold and the reset of the clk_smp FIFO halves as one functional ECO on the release 1.3 final database.
+The patches in ``eco/mends/`` apply on top of the over-range patches, and the ECO stage (``eco/mends/stage.mk``) runs the over-range ECO's two rounds with scripts of its own.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+``eco/mends/netlist_patch.py`` compares reset pins as well as data pins.
+The patched synthesis keeps one register for each group of equal sign bits (``drift_latest[31:23]``, ``drift_earlier[31:23]``, ``prediction[31:25]``), while the start keeps every bit, so ``eco/mends/merged.json`` names each start register with the register that stands for it, and each keeps its place with that register's data.
+Before any cone is copied, the script looks for single nets whose new function mends groups of register inputs, since one changed enable reaches every register that it loads: first nets that both netlists name alike, then start nets matched to the patched net of the same module nearest in value.
+A point is accepted where it mends register inputs and breaks none on the shared random values, and it is driven anew where it is, with its loads, buffers and wires kept.
+A reset tree whose reset pins all change is driven anew at its root, and a pin on it that keeps the old function moves to the old driver.
+The remaining changed inputs take copied cones as in release 1.3, and ``equiv`` proves the result.
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+New cells are placed as in release 1.3, except that a gate that drives a held net takes the old driver's place and one that reads a held net sits beside that net's driver, since held nets are not buffered by the repair.
+The held root of the clk_smp FIFO halves' reset tree is driven by a ``buf_8`` at the old driver's place, fed by the new gate, so its pins are three buffers from the gate.
+The new register, the reply hold, takes a clock final and a reset leaf with room near its siblings and joins a clk_smp chain as in release 1.3.
+The timing round keeps the test pins at 0, because the new data paths from the synchronizer's taps pass bypass muxes that take ``rst_smp_n`` in ``scan_mode``, and those paths exist only in shift at its 50 ns period.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/mrx_core_mends.toml`` (name ``mrx_core_mends``) includes the same locked limits.
+Its ``[frozen]`` table starts from the release 1.3 final database and keeps the ports, pins, pin order, outline, placement and clock tree, with the reply hold register as the only new sink and the 74 dead cells by name as exceptions.
+Its own goals bound the cells added to 100, the cells moved and resized to none and the cells removed to the 74 dead cells.
+``equiv`` compares the final netlist with the clean synthesis of the patched RTL, and ``rtl`` with the patched RTL.
 
 Mutants that the ports cannot show
 ----------------------------------

@@ -299,6 +299,60 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
      - 1,086,410 (cells)
      - ``release_1_3.rst``
+   * - release 1.4 ECO, first hand build on the release 1.3 database
+     - ECO first round, crashed in the dead-gate removal (signal 11)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - ``release_1_4.rst``
+   * - release 1.4 ECO, second hand build
+     - ECO timing round, stopped in repair (ODB-0372 on a held net)
+     - -3.745 (repair, test pins free)
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations (first round)
+     - not measured
+     - ``release_1_4.rst``
+   * - release 1.4 ECO, third hand build
+     - both rounds and sign-off; ``slack`` and ``electrical`` failed
+     - -0.257 (sign-off)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router violations; LVS clean; DRC stopped
+     - not recorded
+     - ``release_1_4.rst``
+   * - release 1.4 ECO, fourth hand build (reply hold combinational, no hold gate)
+     - ECO timing round, stopped in repair (RSZ-0074)
+     - -0.472 (flow extraction)
+     - -3.6 (flow extraction)
+     - +0.095 (flow extraction)
+     - 0
+     - 0 router violations (first round)
+     - not measured
+     - ``release_1_4.rst``
+   * - release 1.4 ECO, fifth hand build (reply hold registered)
+     - both rounds, whole sign-off of ``mrx_core_mends`` (29 checks passed, ``electrical`` failed by 0.0006 ns), own checks
+     - +0.566 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
+     - 1,086,089 (cells)
+     - ``release_1_4.rst``
+   * - release 1.4: ``make signoff`` from a clean clone (the chain through release 1.3 from 3334c36, the ECO from 2d5a0a3 and the sign-off at f4c38a8)
+     - release 1.4 ECO and sign-off (SIGNOFF PASS, 31 checks), own checks, views read back
+     - +0.585 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
+     - 1,086,085 (cells)
+     - ``release_1_4.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).
