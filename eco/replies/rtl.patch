@@ -1,6 +1,6 @@
 diff -ru -x __pycache__ a/rtl/mrx_core.sv b/rtl/mrx_core.sv
 --- a/rtl/mrx_core.sv	2026-12-24 03:11:20.115421815 +0000
-+++ b/rtl/mrx_core.sv	2026-12-24 03:11:29.450129359 +0000
++++ b/rtl/mrx_core.sv	2026-12-24 03:20:15.506854776 +0000
 @@ -274,6 +274,7 @@
    logic [31:0] reply_value;
    logic        reply_ack;
@@ -13,7 +13,7 @@ diff -ru -x __pycache__ a/rtl/mrx_core.sv b/rtl/mrx_core.sv
      .fifo_free        (fifo_free),
      .record_done      (record_done),
      .reply_waiting    (reply_waiting),
-+    .point_advance    (point_advance),
++    .advance          (point_advance),
      .points_in_flight (points_in_flight),
      .sweep_start_read (sweep_start_read),
      .sweep_running    (sweep_running),
@@ -67,16 +67,24 @@ diff -ru -x __pycache__ a/rtl/result_packer.sv b/rtl/result_packer.sv
  
 diff -ru -x __pycache__ a/rtl/sweep_sequencer.sv b/rtl/sweep_sequencer.sv
 --- a/rtl/sweep_sequencer.sv	2026-12-24 03:11:20.116456332 +0000
-+++ b/rtl/sweep_sequencer.sv	2026-12-24 03:11:29.449617380 +0000
++++ b/rtl/sweep_sequencer.sv	2026-12-24 03:20:15.506353708 +0000
 @@ -34,6 +34,7 @@
    input  logic [5:0]  fifo_free,
    input  logic        record_done,
    input  logic        reply_waiting,
-+  output logic        point_advance,
++  output logic        advance,           // cycle 0 of a point
    output logic [1:0]  points_in_flight,
    output logic        sweep_start_read,
    output logic        sweep_running,
-@@ -91,7 +92,7 @@
+@@ -46,7 +47,6 @@
+   localparam int DIVIDEND_BITS = 37;
+ 
+   // STATE SHARED ACROSS SECTIONS
+-  logic        advance;           // cycle 0 of a point
+   logic        in_point;          // cycles 0 to settle + dwell - 1
+   logic        dwelling;
+   logic        next_pending;      // a following point has been requested
+@@ -91,7 +91,7 @@
    end
  
    assign advance_wanted = sweep_running & between_points & next_pending & next_ready & ~stopping;
@@ -85,12 +93,3 @@ diff -ru -x __pycache__ a/rtl/sweep_sequencer.sv b/rtl/sweep_sequencer.sv
    assign advance_go = advance_wanted & fifo_room & ~reply_waiting;
    assign hold_now = advance_wanted & ~(fifo_room & ~reply_waiting);
  
-@@ -120,6 +121,8 @@
-     end
-   end
- 
-+  assign point_advance = advance;
-+
-   // PREFETCH REQUEST
-   logic       sweep_begin;
-   logic       wrap_to_first;
