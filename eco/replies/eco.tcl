@@ -891,7 +891,8 @@ foreach net [$block getNets] {
     lappend held_signals $net
   }
 }
-# Start cells with a pin on a touched net stay free, since a buffer in front of a load reconnects its pin.
+# Start cells with an input on a touched net stay free, since a buffer in front of a load reconnects its pin.
+# A start cell that only drives touched nets is held, so that the repair buffers its loads and never resizes it.
 set touched_names [dict create]
 foreach net $touched_nets {
   dict set touched_names [$net getName] 1
@@ -903,7 +904,7 @@ foreach inst [$block getInsts] {
   }
   set on_touched 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [dict exists $touched_names [[$iterm getNet] getName]]} {
+    if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal] && [dict exists $touched_names [[$iterm getNet] getName]]} {
       set on_touched 1
       break
     }
