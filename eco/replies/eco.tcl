@@ -891,11 +891,22 @@ foreach net [$block getNets] {
     lappend held_signals $net
   }
 }
-# Start cells with an input on a touched net stay free, since a buffer in front of a load reconnects its pin.
-# A start cell that only drives touched nets is held, so that the repair buffers its loads and never resizes it.
+# Start cells with an input on a touched net that gained a pin stay free, since a buffer in front of a load
+# reconnects its pin. Every other start cell is held, so that the repair buffers the loads of a net that a start
+# cell drives and never resizes the cell.
 set touched_names [dict create]
 foreach net $touched_nets {
-  dict set touched_names [$net getName] 1
+  set name [$net getName]
+  if {![dict exists $connections_before $name]} {
+    dict set touched_names $name 1
+    continue
+  }
+  foreach pin [dict get $connections_now $name] {
+    if {$pin ni [dict get $connections_before $name]} {
+      dict set touched_names $name 1
+      break
+    }
+  }
 }
 set held_cells {}
 foreach inst [$block getInsts] {
