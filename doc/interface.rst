@@ -306,7 +306,7 @@ A point record holds the following words.
      - ``lo_lock`` was sampled low in any dwell cycle of the point
    * - 2
      - ``HELD``
-     - the point's advance was held for room in the record FIFO, or while a register reply waited for room
+     - the point's advance was held for room in the record FIFO, or for a waiting register reply that two advances had passed
    * - 3
      - ``NO_DRIFT``
      - no drift correction was applied to the point
@@ -359,16 +359,18 @@ Register writes during a sweep
 
 Register reads
    A reply is written to the record FIFO only while the FIFO has room for it and for every point record still in flight, so a reply can wait behind point records.
-   While a reply waits for that room, the sequencer holds the next advance from the following cycle on, so at most one further point record is added and the reply is written at the latest once the points in flight are recorded and the host has freed 11 words.
-   The reply then reaches the host within two point lengths (``settle`` + ``dwell`` cycles each) of the read's arrival, plus the time that the host takes to take 43 words (a full record FIFO and the reply) and under 50 cycles for the crossings, at any host rate.
-   While the record path is in reset, the record FIFO reads as empty, so a waiting reply holds an advance only while two points are in flight, until the older point's record is dropped.
+   A waiting reply lets two advances pass, and from the cycle after the second the sequencer holds every further advance until the reply is written, so at most two point records are added ahead of it.
+   The reply then reaches the host within four point lengths (``settle`` + ``dwell`` cycles each) of the read's arrival, plus the time that the host takes to take 76 words and under 50 cycles for the crossings, at any host rate.
+   The 76 words are a full record FIFO, the record still in flight, which every advance leaves room for, the two added records and the reply.
+   With points of 64 cycles, two or three reads sent back to back hold no advance while the host takes a word in at least 3 of 5 ``clk_host`` cycles, as long as the host has taken the replies of one group before the next group arrives.
+   While the record path is in reset, a waiting reply holds no advance, because the records produced then are dropped, and the hold returns at the next advance after the reset.
    Reads sent back to back while the host takes records below the record rate hold the sweep for as long as they come.
    The reply carries the register's value when the read is decoded, so an advance that the waiting reply holds is not counted in a ``HELD`` value that it carries.
    The parser takes no further packet while a reply waits.
 
 Backpressure
    While ``host_tx_ready`` is low the record FIFO fills.
-   The sequencer then holds the next advance, between points only, until the FIFO has room for every point record in flight, and while a register reply waits for room.
+   The sequencer then holds the next advance, between points only, until the FIFO has room for every point record in flight, and while a waiting register reply that two advances have passed is not yet written.
    No point record is dropped for lack of room, and a host slower than the record rate causes held advances only.
 
 Reset of the clk_smp domain alone

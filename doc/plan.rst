@@ -130,8 +130,11 @@ Hold
 The record FIFO toward the host holds 32 words, two records.
 A point is in flight from its advance until its record has been written into the FIFO.
 The next advance is taken only when the FIFO's free space, as seen by its write side, is at least 11 words for every point in flight, and it is held otherwise.
-A register reply needs 11 words for itself and 11 for every point in flight, and while it waits for that room the next advance is held as well, from the cycle after the reply starts to wait. The hold is a register of the packer, because it reaches every enable of the next-point words, and an advance in the cycle in which the reply starts to wait only adds a point in flight for the reply to wait for.
-Without that, an advance would take the room each time the host freed enough for it, and a host below the record rate would never see the reply.
+A register reply needs 11 words for itself and 11 for every point in flight.
+A reply that waits lets two advances pass, and from the cycle after the second one the next advance is held until the reply is written.
+Without the hold, an advance would take the room each time the host freed enough for it, and a host below the record rate would never see the reply.
+Two advances are let pass because a reply sent right behind another waits while the first one's words leave the FIFO, and at most offsets of the pair an advance falls within that wait. With one pass, a host that takes a word in 3 of 5 ``clk_host`` cycles would still see held points, and with none, so would a host that takes every word.
+The packer keeps two registers for this: ``reply_passed`` is set by an advance while a reply waits, and ``reply_waiting``, the hold, by an advance while ``reply_passed`` is set. Both clear when the reply starts to be written. The hold is registered because it reaches every enable of the next-point words, and it is released while the record path is in reset, because the records produced then are dropped and take no room.
 A held advance waits between points only, so the points are not shortened.
 The first point after a hold carries ``HELD``.
 
@@ -806,6 +809,21 @@ Sign-off of the ECO
 Its ``[frozen]`` table starts from the release 1.3 final database and keeps the ports, pins, pin order, outline, placement and clock tree, with the reply hold register as the only new sink and the 74 dead cells by name as exceptions.
 Its own goals bound the cells added to 100, the cells moved and resized to none and the cells removed to the 74 dead cells.
 ``equiv`` compares the final netlist with the clean synthesis of the patched RTL, and ``rtl`` with the patched RTL.
+
+Release 1.5 ECO
+---------------
+
+Release 1.5 changes the reply hold (section "Hold") as one functional ECO on the release 1.4 final database.
+The patches in ``eco/replies/`` apply on top of those of release 1.4, and the ECO stage (``eco/replies/stage.mk``) runs the same two rounds as release 1.4, with the netlist patch of release 1.4 (``eco/mends/netlist_patch.py``).
+The sequencer's advance register is a port of the sequencer, so that the patched synthesis keeps its name and the netlist patch finds it in the start.
+
+The patch adds ``reply_passed`` and six gates, and the hold register ``reply_waiting`` takes the new gates at its input.
+The new register takes a clock final with room near its siblings and joins a clk_smp chain.
+Every leaf of the clk_smp reset tree within reach of the packer carries eight pins, so the register gets a leaf buffer of its own at its place, fed from the nearest cluster net with room.
+A start cell is held in the repair unless one of its inputs is on a touched net that gained a pin, so that a start cell that drives a touched net is never resized.
+
+``signoff/mrx_core_replies.toml`` (name ``mrx_core_replies``) includes the same locked limits.
+Its ``[frozen]`` table starts from the release 1.4 final database and keeps the ports, pins, pin order, outline, placement and clock tree, with ``reply_passed`` as the only new sink and the dead cells of the old hold input by name as exceptions.
 
 Mutants that the ports cannot show
 ----------------------------------
