@@ -451,3 +451,67 @@ The reading found H1 to H9 and some unclear sentences, which were settled in the
      - minor
      - Accepted for this release. The parser takes the value when it decodes the read, before the reply waits, so a hold that the reply causes is not in its value. The interface now says so.
      - None.
+
+Release 1.5 review
+------------------
+
+Release 1.5 changes the reply hold, so the changed plan, interface and integration notes were read again from the requirements and those documents alone.
+The reading checked the cases with a behavioural model of the written rules, in which the record latency was swept because the plan did not give it.
+It found J1 to J9 and some unclear sentences, which were settled in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - A read sent behind another read at 1 of 20 has at least 87 words ahead of it, so its reply misses the bound counted from its arrival.
+     - medium
+     - The interface now says that a read behind another waits until the reply ahead starts to be written, and that its bound counts from then.
+     - Run ``backpressure`` (``replies_to_slow_host``, single reads at five host rates).
+   * - J2
+     - Three reads back to back at 3 of 5: the third reply needs 33 words taken in 128 cycles, 30.3 M words/s against the host's 30.0, so in the model an advance is held by one cycle at a few clock phases and record latencies.
+     - medium
+     - Checked on the RTL, whose record latency is fixed: three reads at 3 of 5 at every offset 0 to 63 after a strobe, with the host's ready pattern started at six different phases, held no advance. The margin is thin, and the interface gives the rate as at least 3 of every 5 consecutive cycles.
+     - Run ``backpressure`` (``reads_back_to_back``); the phase sweep was run once outside the bench.
+   * - J3
+     - The record latency was not written, and every statement about holds depends on it: with the last word 64 cycles or more after a point's end, every read would hold an advance.
+     - medium
+     - The plan now gives it (record at the packer in cycle 32, words in cycles 35 to 45, out of flight in cycle 46).
+     - Run ``backpressure`` (``reads_back_to_back``).
+   * - J4
+     - The integration notes said that a host that keeps up with records and replies sees no held advance. At 9 of 20 with a pair of reads every 100 us, a second reply waits through about nine points, so the third advance is held.
+     - medium
+     - The sentence now gives the rate and spacing at which reads hold no advance.
+     - None beyond J2's runs.
+   * - J5
+     - A new group sent as soon as the previous group's replies are taken loads a 3 of 5 host to 30.2 M words/s, above its rate, so a later advance is held.
+     - medium
+     - The interface now asks for groups eight point lengths apart, which the testbench uses.
+     - Run ``backpressure`` (``reads_back_to_back``).
+   * - J6
+     - A reply that waits through a long clk_host reset misses the bound, and the plan and the interface read differently on which advance the hold returns to after the reset.
+     - medium
+     - The bound now excludes resets, and both documents say that the hold register is kept clear during the record path's reset, that ``reply_passed`` still counts, and that the first advance after the reset sets the hold.
+     - None; the reset runs cover the record path's reset without a waiting reply.
+   * - J7
+     - The reading took the release 1.4 ECO's single new register as the count of new clock sinks, while "Hold" names two registers.
+     - low
+     - No change. ``reply_waiting`` is the register of release 1.4, and ``reply_passed`` is the one new register of release 1.5, named in the plan's "Release 1.5 ECO" and in the ``[frozen]`` table.
+     - Sign-off ``frozen``.
+   * - J8
+     - The interface did not say that a held advance costs ``NO_DRIFT`` on two points.
+     - medium
+     - "Register reads" now says so.
+     - Run ``backpressure`` (records of held points carry the flags the model gives).
+   * - J9
+     - "3 of 5" read as an average: bursty patterns of the same average (6 of 10 in one burst) hold advances in the model.
+     - low
+     - The interface now says at least 3 of every 5 consecutive cycles.
+     - None.
+
+The unclear sentences settled with them: the 50 crossing cycles are ``clk_smp`` cycles; the point length is the longest in the sweep; the hold ends when the reply starts to be written; a reply is written between whole records, after a waiting point record; a reply cut by a clk_host reset is written whole after the notice, and the host matches replies by register number since a repeated read can be answered twice; a packet behind a waiting read waits with it; an advance one cycle late counts as held; a point whose record is dropped leaves flight.

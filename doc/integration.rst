@@ -215,7 +215,9 @@ Host stream
 
 - Each stream moves at most one 32-bit word per ``clk_host`` cycle, 50 M words/s.
 - A sustained sweep at 64-cycle points produces one 11-word record every 545 ns, 20.2 M words/s or 40% of the record stream. The host must take them at that rate to avoid held advances, and each register reply adds 11 words. A longer dwell lowers the rate in proportion.
-- The packet stream toward the core has no minimum rate. A register read holds the parser until its reply has room in the record FIFO. A reply that has waited through two advances holds the next one until it is written, so the reply follows at any host rate, and a host that keeps up with the records and the replies sees no held advance.
+- The packet stream toward the core has no minimum rate. A register read holds the parser until its reply has room in the record FIFO. A reply that has waited through two advances holds the next one until it is written, so the reply follows at any host rate, within the bound of ``interface.rst`` ("Register reads").
+- During a sweep of 64-cycle points, a host that takes a word in at least 3 of every 5 ``clk_host`` cycles can send two or three reads back to back every eight points without holding an advance. A held advance costs drift correction on two points, so a host that reads registers during a measurement should keep to that rate.
+- A packet sent behind a read waits until the reply starts to be written, so an abort sent after a read can take effect a few points later.
 - After any reset notice, the host resends its configuration and restarts the sweep.
 - A packet cut short by a reset of either domain is lost and the next packet is taken whole, so the host resends the cut packet.
 - From release 1.3, word 1 of each point record also carries the over-range bits of the four channels. The revision field of ``IDENT`` tells host software whether the block sets them. Both are defined in ``interface.rst`` ("Records toward the host" and "Registers").

@@ -358,15 +358,19 @@ Register writes during a sweep
    A write to the plan, counts, correction 3 or ``LAST_POINT`` clears the history-valid state, and it stays clear until a sweep that has seen no such write since its first table read completes.
 
 Register reads
-   A reply is written to the record FIFO only while the FIFO has room for it and for every point record still in flight, so a reply can wait behind point records.
-   A waiting reply lets two advances pass, and from the cycle after the second the sequencer holds every further advance until the reply is written, so at most two point records are added ahead of it.
-   The reply then reaches the host within four point lengths (``settle`` + ``dwell`` cycles each) of the read's arrival, plus the time that the host takes to take 76 words and under 50 cycles for the crossings, at any host rate.
-   The 76 words are a full record FIFO, the record still in flight, which every advance leaves room for, the two added records and the reply.
-   With points of 64 cycles, two or three reads sent back to back hold no advance while the host takes a word in at least 3 of 5 ``clk_host`` cycles, as long as the host has taken the replies of one group before the next group arrives.
-   While the record path is in reset, a waiting reply holds no advance, because the records produced then are dropped, and the hold returns at the next advance after the reset.
+   A reply is written to the record FIFO between whole records, and only while the FIFO has room for it and for every point record still in flight. A point record that waits is written before a waiting reply, so a reply can wait behind point records.
+   A point is in flight from its advance until its record is written or dropped. In a sweep of 64-cycle points, two points are in flight in cycles 0 to 45 of every point (``plan.rst``, "Hold"), and a reply then needs 33 words, more than the FIFO holds, so it can start only in cycles 46 to 63 or while the next advance waits.
+   A waiting reply lets two advances pass, and from the cycle after the second the sequencer holds every further advance until the reply starts to be written, so at most two point records are added ahead of it.
+   The reply then reaches the host within four times the longest point length (``settle`` + ``dwell`` cycles) in the sweep, plus the time that the host takes to take 76 words, plus 50 ``clk_smp`` cycles for the crossings, counted from the read's arrival at the port, at any host rate.
+   The 76 words are a full record FIFO and the records of the points in flight when the read is decoded (43 words at most, since every advance leaves room for the records already in flight), the two added records and the reply.
+   A read sent behind another waits in the receive FIFO until the reply ahead starts to be written, and its own bound counts from then.
+   The bound does not cover a reset: a reply that waits through a reset of the clk_host domain follows the reset notice.
+   With points of 64 cycles and ``host_tx_ready`` high in at least 3 of every 5 consecutive ``clk_host`` cycles, two or three reads sent back to back hold no advance, as long as each group follows the last by eight point lengths or more. A host that sends reads more often than its spare rate allows can still see held advances.
+   While the record path is in reset, a waiting reply holds no advance, because the records produced then are dropped, and the hold is set again by the first advance after the reset.
    Reads sent back to back while the host takes records below the record rate hold the sweep for as long as they come.
+   An advance taken even one cycle late counts as held. It puts ``HELD`` on its point, and ``NO_DRIFT`` on that point and the next, since the drift count starts again (``plan.rst``, "Phase tracker").
    The reply carries the register's value when the read is decoded, so an advance that the waiting reply holds is not counted in a ``HELD`` value that it carries.
-   The parser takes no further packet while a reply waits.
+   The parser takes no further packet while a reply waits, so a packet sent behind a read, an abort for example, takes effect only once the reply starts to be written.
 
 Backpressure
    While ``host_tx_ready`` is low the record FIFO fills.
@@ -387,6 +391,6 @@ Reset of the clk_host domain alone
    Both FIFOs are emptied.
    Point records produced while the record path is in reset are dropped whole and counted in ``DROPPED``, and so is a record that waits in the core for room when the reset comes.
    Records already whole in the record FIFO are lost with it and are not counted.
-   A register reply already whole in the FIFO is lost too, and one not yet written follows the notice, so the host repeats a read whose reply it has not received.
+   A register reply already whole in the FIFO is lost too, and one not yet written, or cut by the reset, is written whole after the notice. The host repeats a read whose reply it has not received, so it can get two replies to one read and must match them by register number.
    The first record afterwards is a reset notice with bit 1 set.
    The over-range bits are formed in the clk_smp domain, so the records that follow the notice carry the bits of their own points, including a point whose dwell overlapped the reset.
