@@ -44,3 +44,18 @@ mrx_core_overrange,setup_slack_ns,0.845806
 mrx_core_overrange,synth_cells,56763
 mrx_core_overrange,timed_endpoints,44910
 mrx_core_overrange,wire_length_um,3.22647e+06
+mrx_core_replies,bench_point_cycles,64
+mrx_core_replies,cell_area_um2,1.0863e+06
+mrx_core_replies,core_area_um2,3.29875e+06
+mrx_core_replies,die_area_um2,3.37957e+06
+mrx_core_replies,excepted_endpoints,1326
+mrx_core_replies,exceptions,16
+mrx_core_replies,hold_slack_ns,0.064412
+mrx_core_replies,max_delays_ns,4
+mrx_core_replies,multicycles,3
+mrx_core_replies,period_ns,8.51
+mrx_core_replies,power_mw,42.7236
+mrx_core_replies,setup_slack_ns,0.666507
+mrx_core_replies,synth_cells,56741
+mrx_core_replies,timed_endpoints,44922
+mrx_core_replies,wire_length_um,3.2333e+06
