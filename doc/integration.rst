@@ -287,7 +287,7 @@ Port timing
 -----------
 
 Worst slack at each group of ports in the functional mode, with the SDC's 5% OCV and uncertainty, over the three corners.
-The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduce the sign-off run's worst setup and hold slack at every mode and corner within 1.3 ps.
+The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduce the sign-off run's worst setup and hold slack at every mode and corner within 1.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -303,10 +303,10 @@ The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduc
    * - ``lo_lock``, ``lo_step_ack``
      - valid 7.53 ns after the pin edge at the latest, changing no earlier than 2.0 ns after it
      - 1.127 (fast)
-     - 0.815 (slow)
+     - 0.814 (slow)
    * - LO outputs
      - at the port 4.98 ns after the pin edge, less 0.25 ns of uncertainty
-     - 2.539 (slow)
+     - 2.538 (slow)
      - 0.692 (fast)
    * - Host inputs
      - 8.0 ns in, from the mean arrival
@@ -318,7 +318,7 @@ The figures are OpenSTA's on the delivered netlist, SPEF and SDC, which reproduc
      - 0.129 (fast)
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - 1.702 ns in and out, from the ``clk_smp`` mean arrival
-     - 3.574 (slow)
+     - 3.573 (slow)
      - 0.189 (fast)
    * - ``scan_in[7]``, ``scan_out[7]``
      - 4.0 ns in and out, from the ``clk_host`` mean arrival
