@@ -826,7 +826,9 @@ Every leaf of the clk_smp reset tree within reach of the packer carries eight pi
 A start cell is held in the repair unless one of its inputs is on a touched net that gained a pin, so that a start cell that drives a touched net is never resized.
 
 ``signoff/mrx_core_replies.toml`` (name ``mrx_core_replies``) includes the same locked limits.
-Its ``[frozen]`` table starts from the release 1.4 final database and keeps the ports, pins, pin order, outline, placement and clock tree, with ``reply_passed`` as the only new sink and the dead cells of the old hold input by name as exceptions.
+Its ``[frozen]`` table starts from the release 1.4 final database and keeps the ports, pins, pin order, outline, placement and clock tree, with ``reply_passed`` as the only new sink and the nine dead cells of the old hold input by name as exceptions.
+Its own goals bound the cells added to 30, the cells moved and resized to none and the cells removed to those nine.
+``equiv`` compares the final netlist with the clean synthesis of the release 1.5 RTL, and ``rtl`` with that RTL.
 
 Mutants that the ports cannot show
 ----------------------------------
