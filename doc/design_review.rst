@@ -481,8 +481,8 @@ It found J1 to J9 and some unclear sentences, which were settled in the document
    * - J3
      - The record latency was not written, and every statement about holds depends on it: with the last word 64 cycles or more after a point's end, every read would hold an advance.
      - medium
-     - The plan now gives it (record at the packer in cycle 32, words in cycles 35 to 45, out of flight in cycle 46).
-     - Run ``backpressure`` (``reads_back_to_back``).
+     - The plan now gives it (record at the packer in cycle 32, words in cycles 35 to 45, out of flight in cycle 46), as measured in a simulation of run ``workload`` with the packer's signals printed.
+     - No run checks the cycles themselves; ``reads_back_to_back`` in run ``backpressure`` fails if the records come late enough to hold an advance.
    * - J4
      - The integration notes said that a host that keeps up with records and replies sees no held advance. At 9 of 20 with a pair of reads every 100 us, a second reply waits through about nine points, so the third advance is held.
      - medium
