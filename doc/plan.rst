@@ -132,7 +132,7 @@ A point is in flight from its advance until its record has been written into the
 Counting the first cycle after a point's last dwell cycle as cycle 0, the record reaches the packer in cycle 32 and, with the FIFO free, its 11 words are written in cycles 35 to 45, so the point leaves flight in cycle 46. In a sweep of 64-cycle points, two points are therefore in flight in cycles 0 to 45 of every point.
 The next advance is taken only when the FIFO's free space, as seen by its write side, is at least 11 words for every point in flight, and it is held otherwise.
 A register reply needs 11 words for itself and 11 for every point in flight.
-A reply that waits lets two advances pass, and from the cycle after the second one the next advance is held until the reply is written.
+A reply that waits lets two advances pass, and from the cycle after the second one the next advance is held until the reply starts to be written.
 Without the hold, an advance would take the room each time the host freed enough for it, and a host below the record rate would never see the reply.
 Two advances are let pass because a reply sent right behind another waits while the first one's words leave the FIFO, and at most offsets of the pair an advance falls within that wait. With one pass, a host that takes a word in 3 of 5 ``clk_host`` cycles would still see held points, and with none, so would a host that takes every word.
 The packer keeps two registers for this. ``reply_passed`` is set by an advance while a reply waits, and ``reply_waiting``, the hold, by an advance while ``reply_passed`` is set. Both clear in the cycle after the reply starts to be written, so the next advance can be taken from then on.
