@@ -155,3 +155,72 @@ Sign-off's figures, each on its own layout: release 1.4 from its release run, re
      - 0.10%
 
 The worst setup path is the one of release 1.4, ``u_tx_fifo/wr_binary[2]`` into the sequencer's next-point enables (``u_sequencer/point_remainder[1]``), at +0.667 ns: the hold register still reaches those enables in one gate, and its input no longer takes the room compare.
+
+How the run was made
+--------------------
+
+The hand builds and their sign-off runs used the clone that had made the release 1.4 run, with its build folder, brought forward commit by commit: the stages through release 1.4 were left as built there, since their inputs did not change.
+The release run is one ``make signoff`` in a new clone of aab9ceb with an empty build folder under ``/var/cache``, the locked limits beside it and a clean environment (``env -i``, an empty ``HOME``), on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - fourth hand build (``make flow-replies`` at 755e430)
+     - 03:28 to 03:45
+     - release 1.5 synthesis and both ECO rounds, 0 router violations
+   * - ``make signoff`` in that clone at 10c82d0
+     - 03:45 to 04:36
+     - every check passed but ``record``, which had no row for ``mrx_core_replies`` yet; every own check passed
+   * - ``signoff run --record`` on the same layout (``--out`` of its own)
+     - 03:53 to 04:34
+     - ``SIGNOFF PASS`` (``record`` not applicable); the figures went into ``runs/signoff.csv``
+   * - ``make replies-views``, ``make replies-views-check``, ``make replies-views-check-bad-input`` in that clone
+     - 04:36 to 04:45
+     - pass
+   * - release run: ``make signoff`` in a new clone of aab9ceb
+     - 04:37 to 07:41
+     - the whole chain, releases 1.2 to 1.5; ``SIGNOFF PASS mrx_core_replies`` (31 checks) and every own check; status 0
+   * - ``make replies-views``, ``make replies-views-check``, ``make replies-views-check-bad-input`` in the release run's build
+     - 07:41 to 07:56
+     - pass, with the same figures as in the hand build's clone
+
+Sign-off
+--------
+
+::
+
+   PASS  electrical   19 of 19 items passed, 99 s
+   PASS  slack        42 of 42 items passed, 103 s
+   PASS  frozen       7 of 7 items passed, 257 s
+   PASS  lvs          11 of 11 items passed, 745 s
+   PASS  drc          3 of 3 items passed, 2248 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrx_core_replies: 31 passed; not applicable: rebuilt, levels, faults
+
+All 31 checks passed, ``lock``, ``frozen`` (ports, pins, pin order, outline, placement and clock tree, with ``reply_passed`` and the nine dead cells excepted), ``goals`` (18 cells added, 9 removed, none moved or resized), ``record`` (against the rows of the fourth hand build), ``equiv``, ``rtl``, ``crossings``, ``grid`` and ``ir`` included.
+Every figure of the release run equals that of the fourth hand build, and the own checks' reports are the same file for file apart from paths.
+
+Own checks
+----------
+
+Every own check passed on the release 1.5 layout, with each bad-input case failing as it must: the clock report 1.691 ns of insertion and 0.446 ns of skew with every clk_smp sink but the LO registers at eight stages, the reset report 7 buffers to each of 6,096 pins of ``smp_rst_n`` and 3 to the 86 pins of the clk_smp FIFO halves with recovery at least +4.796 ns and removal at least +0.157 ns, the trunk report 498 nets with no failure, the floorplan check chains of 1,028 to 1,032 flops, the scan shift all eight chains without a mismatch, and four-state and the macro reset check on the patched RTL and synthesis.
+The views read back within 1.2 ps of sign-off's worst setup and hold in both modes at all three corners.
+
+Not checked or not met:
+
+- The hold's release while the record path is in reset has no case: a hand mutant that keeps the hold through that reset passes every run of the testbench. A waiting reply through a clk_host reset is not in the bench.
+- Three reads back to back at 3 of 5 pass with little margin (design review J2); the bench and the phase sweep outside it saw no hold, and the review's model of the written rules saw a few.
+- The bound was checked with one read per host rate, sent 3,000 cycles after the sweep started, not at its worst moment against the advances.
+- Mutant 9 (the packer's write enable ignoring its stop) and mutant 6 (the plan SRAM capture register) survive, as in release 1.4.
+
+Picture
+-------
+
+``runs/replies_cells.png`` marks the ECO's 18 new cells in red over the release 1.4 cells in grey (``make picture``).
+The new register, its gates and its reset leaf sit beside the packer near the top of the centre line; the repair buffers follow the advance register's wire from the sequencer and the new scan connection.
+
+.. image:: replies_cells.png

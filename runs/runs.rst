@@ -353,6 +353,51 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
      - 1,086,085 (cells)
      - ``release_1_4.rst``
+   * - release 1.5 ECO, first hand build on the release 1.4 database
+     - netlist patch, stopped (2 start registers missing in the patched netlist)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - ``release_1_5.rst``
+   * - release 1.5 ECO, second hand build
+     - ECO first round, stopped after repair (2 start cells resized)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - ``release_1_5.rst``
+   * - release 1.5 ECO, third hand build
+     - ECO first round, stopped after repair (1 start cell resized)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - ``release_1_5.rst``
+   * - release 1.5 ECO, fourth hand build, with ``signoff run`` and ``signoff run --record``
+     - both rounds, whole sign-off of ``mrx_core_replies`` (30 checks passed, ``record`` failed with no row, then N/A when recorded), own checks, views read back
+     - +0.667 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
+     - 1,086,301 (cells)
+     - ``release_1_5.rst``
+   * - release 1.5: ``make signoff`` from a clean clone of aab9ceb
+     - releases 1.2 to 1.5 and sign-off (SIGNOFF PASS, 31 checks), own checks, views read back
+     - +0.667 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
+     - 1,086,301 (cells)
+     - ``release_1_5.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).
