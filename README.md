@@ -108,7 +108,7 @@ The tools come with the machine: Yosys (with `read_slang`), OpenROAD and OpenROA
 
 The test command is `make test`.
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.2, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, and the patched model's tests and `design`, `bench`, `coverage` and `mutants` of release 1.5 on the patched copy.
-It took 10 min 1 s on a clean clone of 10c82d0.
+It took 8 min 38 s on a clean clone of 7bf0df6.
 
 | Target | What it does |
 |---|---|
