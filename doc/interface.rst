@@ -361,8 +361,8 @@ Register reads
    A reply is written to the record FIFO between whole records, and only while the FIFO has room for it and for every point record still in flight. A point record that waits is written before a waiting reply, so a reply can wait behind point records.
    A point is in flight from its advance until its record is written or dropped. In a sweep of 64-cycle points, two points are in flight in cycles 0 to 45 of every point (``plan.rst``, "Hold"), and a reply then needs 33 words, more than the FIFO holds, so it can start only in cycles 46 to 63 or while the next advance waits.
    A waiting reply lets two advances pass, and from the cycle after the second the sequencer holds every further advance until the reply starts to be written, so at most two point records are added ahead of it.
-   The reply then reaches the host within four times the longest point length (``settle`` + ``dwell`` cycles) in the sweep, plus the time that the host takes to take 76 words, plus 50 ``clk_smp`` cycles for the crossings, counted from the read's arrival at the port, at any host rate.
-   The 76 words are a full record FIFO and the records of the points in flight when the read is decoded (43 words at most, since every advance leaves room for the records already in flight), the two added records and the reply.
+   The reply then reaches the host within four times the longest point length (``settle`` + ``dwell`` cycles) in the sweep, plus the time that the host takes to take 78 words, plus 50 ``clk_smp`` cycles for the crossings, counted from the read's arrival at the port, at any host rate.
+   The 78 words are the record FIFO's 32, its output register and the framer's, the record of a point in flight when the read is decoded that the FIFO has no room for yet (every advance leaves room only for the records already in flight), the two added records and the reply.
    A read sent behind another waits in the receive FIFO until the reply ahead starts to be written, and its own bound counts from then.
    The bound does not cover a reset: a reply that waits through a reset of the clk_host domain follows the reset notice.
    With points of 64 cycles and ``host_tx_ready`` high in at least 3 of every 5 consecutive ``clk_host`` cycles, two or three reads sent back to back hold no advance, as long as each group follows the last by eight point lengths or more. A host that sends reads more often than its spare rate allows can still see held advances.

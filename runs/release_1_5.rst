@@ -30,7 +30,7 @@ It runs with ``host_tx_ready`` high throughout, in 2 of 3 and in 3 of 5 cycles, 
 
 Outside the bench, the two-pass RTL was also run with every offset for three reads at 3 of 5 with the ready pattern started at six phases, and for pairs at 5 of 9 and three reads at 2 of 3 and 5 of 9: no hold. Pairs at 1 of 2 (25 M words/s, one pair every eight points) hold advances with two passes and with three, because that load is above the host's rate.
 
-``replies_to_slow_host`` gains host rates of 1 of 20 and 1 of 2, and its bound follows the new rule (four point lengths, 76 words, 48 cycles):
+``replies_to_slow_host`` gains host rates of 1 of 20 and 1 of 2, and its bound follows the new rule with four point lengths, 76 words and 48 cycles, two words and two cycles inside the interface's bound, which also counts the FIFO's and the framer's output registers:
 
 .. list-table::
    :header-rows: 1

@@ -33,7 +33,7 @@ Timing is at the aged slow corner (slow 1.08 V 125 C Liberty with cell delays ti
 | Reset recovery and removal | met in both modes at every corner | recovery at least +3.390 ns, removal at least +0.124 ns (shift, fast); the clk_smp tree's recovery +4.796 ns | `slack`, `make reset-report` |
 | Point rate | one point every 64 cycles (1.84 M points/s) | `bench_point_cycles` = 64, every strobe interval 64 | bench run `workload` |
 | Drift removal | the reported phase continuous within a sweep where the input does not move | the three sweeps of `drift_across_turn` at 0.49, 0.51 and 0.49 turn match the model, which takes the drift within half a turn | bench run `history` |
-| Register reads | a reply at any legal host rate, and no held point for reads that a host taking every word can absorb | replies after 461, 512, 479, 3,292 and 148 cycles at 5 of 13, 1 of 3, 3 of 8, 1 of 20 and 1 of 2, within the interface's bound of 770, 840, 782, 3,877 and 662; two or three reads back to back at offsets 0 to 63 after a strobe at 1, 2 of 3 and 3 of 5 hold no point, every strobe interval 64 | bench run `backpressure` |
+| Register reads | a reply at any legal host rate, and no held point for reads that a host taking every word can absorb | replies after 461, 512, 479, 3,292 and 148 cycles at 5 of 13, 1 of 3, 3 of 8, 1 of 20 and 1 of 2, within the interface's bound of 784, 856, 795, 3,973 and 673 (the bench checks 2 words and 2 cycles less); two or three reads back to back at offsets 0 to 63 after a strobe at 1, 2 of 3 and 3 of 5 hold no point, every strobe interval 64 | bench run `backpressure` |
 | Resets | either reset alone at any time, the design's assertions holding | `rst_smp_n` falling 30 to 40 cycles after a strobe in a record write, `rst_host_n` at 33, 36 and 39 cycles, no assertion fails | bench run `resets` |
 | Size | about 31,000 cells (first estimate); locked limit 62,000 | 56,741 synthesized, 53,720 logic cells; 68,056 placed cells (sign-off's count) | `size`, `placement` |
 | ECO | at most 30 cells added, none moved or resized, only the 9 dead cells removed; the start's ports, pins, outline, placement and clock tree kept | 18 added (1 register, 6 gates, 1 reset leaf, 10 repair buffers), 9 removed (the old hold input's gates), 0 moved, 0 resized, 57 nets rerouted | `frozen`, `goals` |
