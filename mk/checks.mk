@@ -96,3 +96,55 @@ checks-bad-input:
 	! $(TRUNK_REPORT) --odb $(BACKEND_RESULTS)/5_1_grt.odb --report $(CHECKS_BUILD)/clock_trunks_unrouted.rpt \
 	  > $(CHECKS_BUILD)/clock_trunks_bad.log 2>&1
 	grep -q "FAIL clk_smp: no wire" $(CHECKS_BUILD)/clock_trunks_bad.log
+
+# STRICT ANTENNA CHECK
+# Sign-off's antenna check runs check_antennas on the routed wires, which sees neither the wires nor the gates
+# inside an SRAM, and the kit's antenna deck counts a diode or a driver as a gate's protection on every layer
+# once any layer joins it. The strict copy of the kit's deck, written at run time into the build folder, counts
+# a diode or a driver only on the layers at and above the one whose etch first joins it to the gate, and reads
+# the whole GDS, the SRAMs' own metal and gates included. scripts/antenna_report.py judges its report: every
+# item is a failure, none is waived, and a deck that did not finish or a report that can't be read fails.
+ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_BUILD = $(CHECKS_BUILD)/antenna
+ANTENNA_THREADS = 8
+ANTENNA_REPORT = $(OPENROAD_PYTHON) scripts/antenna_report.py --top
+ANTENNA_CASES = build/checks/antenna_cases
+
+.PHONY: antenna-deck antenna-gds antenna-gds-bad-input
+
+# The three edits: no net-wide diode flag, and each layer's ratio set to zero where a diode of more than
+# 0.16 um2 is joined by that layer and the ones below it. The deck must differ from the kit's in those lines only.
+antenna-deck:
+	mkdir -p $(ANTENNA_BUILD)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $(ANTENNA_KIT_DECKS)/antenna.drc > $(ANTENNA_BUILD)/strict.drc
+	test "$$(diff $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_BUILD)/strict.drc | grep -c '^>')" = 4
+	grep -q "put('has_diode', 0)" $(ANTENNA_BUILD)/strict.drc
+	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $(ANTENNA_BUILD)/strict.drc
+
+antenna-gds: $(LAYOUT_RESULTS)/6_final.gds antenna-deck
+	mkdir -p $(LAYOUT_REPORTS)
+	rm -f $(ANTENNA_BUILD)/6_final.lyrdb $(ANTENNA_BUILD)/6_final.log
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$< -rd topcell=mrx_core -rd report=$(abspath $(ANTENNA_BUILD))/6_final.lyrdb \
+	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_BUILD)/6_final.log 2>&1 || { tail -5 $(ANTENNA_BUILD)/6_final.log; exit 1; }
+	$(ANTENNA_REPORT) mrx_core --lyrdb $(ANTENNA_BUILD)/6_final.lyrdb --log $(ANTENNA_BUILD)/6_final.log \
+	  --odb $(LAYOUT_RESULTS)/6_final.odb --report $(LAYOUT_REPORTS)/6_antenna_strict.rpt
+
+# A gate under a Metal1 plate of 1,500 times its area must pass with a diode that Metal1 joins, and fail on
+# Metal1 with one that only Metal2 joins (which the kit's deck passes) and with none.
+antenna-gds-bad-input: antenna-deck
+	rm -rf $(ANTENNA_CASES)
+	$(KLAYOUT_PYTHON) tests/cases/antenna/diode_cases.py --output-dir $(ANTENNA_CASES)
+	set -e; for case in diode_on_metal1 diode_on_metal2 no_diode; do \
+	  klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(ANTENNA_CASES)/$$case.gds -rd topcell=antenna_case \
+	    -rd report=$(abspath $(ANTENNA_CASES))/$$case.lyrdb -rd threads=2 > $(ANTENNA_CASES)/$$case.log 2>&1; \
+	  done
+	$(ANTENNA_REPORT) antenna_case --lyrdb $(ANTENNA_CASES)/diode_on_metal1.lyrdb --log $(ANTENNA_CASES)/diode_on_metal1.log \
+	  --report $(ANTENNA_CASES)/diode_on_metal1.rpt > /dev/null
+	for case in diode_on_metal2 no_diode; do \
+	  ! $(ANTENNA_REPORT) antenna_case --lyrdb $(ANTENNA_CASES)/$$case.lyrdb --log $(ANTENNA_CASES)/$$case.log \
+	    --report $(ANTENNA_CASES)/$$case.rpt > /dev/null || exit 1; \
+	  grep -q "^FAIL gate at (0.500, 0.250) in antenna_case .*: Ant.b_Metal1 ratio 1538.5 against 200" $(ANTENNA_CASES)/$$case.rpt || exit 1; \
+	  grep -q "^ANTENNA FAIL: 1 gates break the antenna rules" $(ANTENNA_CASES)/$$case.rpt || exit 1; \
+	done
+	@echo "antenna-gds-bad-input: the strict deck passes the diode on Metal1 and fails the diode on Metal2 and no diode"
