@@ -14,12 +14,15 @@ endif
 
 help:
 	@echo "make test                CI: model tests, lock/design/bench/coverage/mutants, flow to global placement,"
-	@echo "                         early sign-off, floorplan check, model tests and design/bench/coverage/mutants of release 1.5"
+	@echo "                         early sign-off, floorplan check, model tests and design/bench/coverage/mutants of release 1.5,"
+	@echo "                         and the strict antenna check on its bad input"
 	@echo "make cases               regenerate tests/cases from the reference model"
 	@echo "make flow-place          flow through placement and timing repair"
-	@echo "make signoff             the whole sign-off of release 1.5, with its layout built through releases 1.2 to 1.4"
+	@echo "make signoff             the whole sign-off of release 1.6, with its layout built through releases 1.2 to 1.5"
+	@echo "make signoff-replies     the sign-off of release 1.5 as made for release 1.5"
 	@echo "make signoff-mends       the sign-off of release 1.4 as made for release 1.4"
 	@echo "make signoff-overrange   the sign-off of releases 1.2 and 1.3 as made for release 1.3"
+	@echo "make diodes-checks       own checks on the release 1.6 layout, the strict antenna check among them"
 	@echo "make replies-source      patched copy of the release 1.5 sources in build/replies/src"
 	@echo "make replies-synth       synthesis of the release 1.5 RTL"
 	@echo "make replies-function    design, bench, coverage and mutants of release 1.5"
@@ -38,6 +41,8 @@ include eco/mends/mends.mk
 include eco/mends/stage.mk
 include eco/replies/replies.mk
 include eco/replies/stage.mk
+include eco/diodes/diodes.mk
+include eco/diodes/stage.mk
 
 # VERIFICATION
 model-test:
@@ -49,13 +54,13 @@ cases:
 function: kit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: model-test function ci-flow replies-model-test replies-function
+test: model-test function ci-flow replies-model-test replies-function antenna-gds-bad-input
 
 # LAYOUT PICTURES
 # runs/placed.png is drawn from the placed database, runs/routed.png from the final GDS, runs/clock_trunks.png
 # and runs/reset_tree.png from the final database's trunk and reset tree wires, runs/eco_cells.png from the
-# over-range ECO's database, runs/mends_cells.png from release 1.4's and runs/replies_cells.png from release
-# 1.5's, and all seven are committed.
+# over-range ECO's database, runs/mends_cells.png from release 1.4's, runs/replies_cells.png from release
+# 1.5's and runs/diodes_cells.png from release 1.6's, and all eight are committed.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 picture:
@@ -69,20 +74,31 @@ picture:
 	  --eco-start $(OVERRANGE_RESULTS)/6_final.odb
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(REPLIES_RESULTS)/6_final.odb --png runs/replies_cells.png \
 	  --eco-start $(MENDS_RESULTS)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(DIODES_RESULTS)/6_final.odb --png runs/diodes_cells.png \
+	  --eco-start $(REPLIES_RESULTS)/6_final.odb
 
 # SIGN-OFF
-# Release 1.5 is built on the release 1.4 database, which is built on those of releases 1.3 and 1.2, so the whole
-# chain is rebuilt from the frozen flow and the three earlier ECO stages. Release 1.5 is signed off with its own
-# configuration, and the project's own checks run on its layout. Both parts run, and the target fails afterwards
-# if either failed. A layout that fails to build stops the target before any sign-off, so that no earlier
-# database is judged in its place.
-signoff: $(REPLIES_RESULTS)/6_final.gds kit
+# Release 1.6 is built on the release 1.5 database, which is built on those of releases 1.4, 1.3 and 1.2, so the
+# whole chain is rebuilt from the frozen flow and the four earlier ECO stages. Release 1.6 is signed off with
+# its own configuration, and the project's own checks, the strict antenna check among them, run on its layout.
+# Both parts run, and the target fails afterwards if either failed. A layout that fails to build stops the
+# target before any sign-off, so that no earlier database is judged in its place.
+signoff: $(DIODES_RESULTS)/6_final.gds kit
+	rm -f build/signoff_failed
+	signoff run $(DIODES_CONFIG) || echo "signoff run" >> build/signoff_failed
+	$(MAKE) -k --no-print-directory diodes-checks || echo "own checks" >> build/signoff_failed
+	! test -e build/signoff_failed || { echo "failed: $$(cat build/signoff_failed)"; exit 1; }
+
+# The sign-off of release 1.5 as made at commit aab9ceb. It is not part of the release 1.6 sign-off.
+.PHONY: signoff-replies
+
+signoff-replies: $(REPLIES_RESULTS)/6_final.gds kit
 	rm -f build/signoff_failed
 	signoff run $(REPLIES_CONFIG) || echo "signoff run" >> build/signoff_failed
 	$(MAKE) -k --no-print-directory replies-checks || echo "own checks" >> build/signoff_failed
 	! test -e build/signoff_failed || { echo "failed: $$(cat build/signoff_failed)"; exit 1; }
 
-# The sign-off of release 1.4 as made at commit 81f3b58. It is not part of the release 1.5 sign-off.
+# The sign-off of release 1.4 as made at commit 81f3b58. It is not part of the release 1.6 sign-off.
 .PHONY: signoff-mends
 
 signoff-mends: $(MENDS_RESULTS)/6_final.gds kit
@@ -92,7 +108,7 @@ signoff-mends: $(MENDS_RESULTS)/6_final.gds kit
 	! test -e build/signoff_failed || { echo "failed: $$(cat build/signoff_failed)"; exit 1; }
 
 # The sign-off of release 1.3 and of its start, release 1.2, as made at commit 2f3c552. It is not part of the
-# release 1.5 sign-off.
+# release 1.6 sign-off.
 OWN_CHECKS = clock-report reset-report clock-trunks metal-density four-state scan-shift macro-reset-check checks-bad-input metal-density-bad-input
 
 .PHONY: signoff-overrange signoff-runs signoff-release-run signoff-overrange-run

@@ -830,6 +830,41 @@ Its ``[frozen]`` table starts from the release 1.4 final database and keeps the 
 Its own goals bound the cells added to 30, the cells moved and resized to none and the cells removed to those nine.
 ``equiv`` compares the final netlist with the clean synthesis of the release 1.5 RTL, and ``rtl`` with that RTL.
 
+Release 1.6 ECO
+---------------
+
+Release 1.6 adds antenna diodes at the seven SRAMs as a physical ECO on the release 1.5 final database; the RTL, the netlist's logic and the reference synthesis are those of release 1.5.
+The router's antenna check judges the routed wires against the LEFs' pin areas and reads no layout inside an SRAM: neither the wire from a pin to its gate, which by the LEF alone reaches 69 of the limit's 200 at an address pin (``A_ADDR[5]``), nor where the SRAM's own drivers join their output pins.
+A diode, or a driver's drain, protects a gate only once the etch of some layer joins it to the gate, so a net whose route climbs above the layer of its end pins can leave the SRAM's side unprotected on the lower layers wherever the route goes.
+
+Rule
+~~~~
+
+Every net that joins an SRAM pin has a diode (``sg13g2_antennanp``) of its own near that pin's gate:
+
+- each SRAM input driven by logic, the clock pins included, gets a diode in the pin's column just outside the halo, on the pin's side of the SRAM;
+- each gate that an SRAM output drives gets a diode beside it;
+- an SRAM input held by a tie cell gets none: each such pin has a tie cell of its own, placed by the flow within 55 um of the pin, and the tie cell's drain (0.30 um2 in ``sg13g2_tielo``, 0.39 um2 in ``sg13g2_tiehi``, against the 0.16 um2 from which the deck counts a diode) protects the pin as a diode there would.
+
+The ECO script (``eco/diodes/eco.tcl``) places each diode at its target, takes out every filler cell, and legalizes the diodes with every start cell locked, so that no start cell moves or changes size.
+The nets that gained a diode are routed again, with the clock trunks held as in the frozen flow; the router's own antenna repair then runs as in every ECO route, and the finish fills the rows again.
+
+Check
+~~~~~
+
+Sign-off's ``antenna`` check is ``check_antennas`` on the routed wires, and the kit's antenna deck counts any diode or drain on a net as protection on every layer.
+The own check ``make antenna-gds`` runs a strict copy of the kit's deck, written into the build folder at run time, on the final GDS with the SRAMs' own metal and gates: a diode or drain counts only on the layers at and above the one whose etch first joins it to the gate (``mk/checks.mk``).
+Every item that it reports is a failure.
+Its bad input (``make antenna-gds-bad-input``, in CI) is a gate under a Metal1 plate of 1,500 times its area: it must pass with a diode that the plate joins on Metal1 and fail on Metal1 with one that only Metal2 joins, which the kit's deck passes, and with none.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/mrx_core_diodes.toml`` (name ``mrx_core_diodes``) includes the same locked limits and the release 1.5 design.
+Its ``[frozen]`` table starts from the release 1.5 final database and keeps the ports, pins, pin order, outline, placement and clock tree, with no exception.
+Sign-off counts no antenna or filler cell among the cells added, so its goals bound the cells added, moved, resized and removed to none, and the nets routed again to 1,000: the rule gives 827 nets that gain a diode (475 driven SRAM inputs, the seven clock pins among them, and 352 gates on SRAM outputs), and the detailed router may move some neighbours.
+``equiv`` compares the final netlist with the clean synthesis of the release 1.5 RTL, and ``rtl`` with that RTL.
+
 Mutants that the ports cannot show
 ----------------------------------
 
