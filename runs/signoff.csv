@@ -14,6 +14,21 @@ mrx_core,setup_slack_ns,0.88212
 mrx_core,synth_cells,56569
 mrx_core,timed_endpoints,44790
 mrx_core,wire_length_um,3.1704e+06
+mrx_core_diodes,bench_point_cycles,64
+mrx_core_diodes,cell_area_um2,1.0908e+06
+mrx_core_diodes,core_area_um2,3.29875e+06
+mrx_core_diodes,die_area_um2,3.37957e+06
+mrx_core_diodes,excepted_endpoints,1326
+mrx_core_diodes,exceptions,16
+mrx_core_diodes,hold_slack_ns,0.064423
+mrx_core_diodes,max_delays_ns,4
+mrx_core_diodes,multicycles,3
+mrx_core_diodes,period_ns,8.51
+mrx_core_diodes,power_mw,42.7288
+mrx_core_diodes,setup_slack_ns,0.666741
+mrx_core_diodes,synth_cells,56741
+mrx_core_diodes,timed_endpoints,44922
+mrx_core_diodes,wire_length_um,3.23614e+06
 mrx_core_mends,bench_point_cycles,64
 mrx_core_mends,cell_area_um2,1.08609e+06
 mrx_core_mends,core_area_um2,3.29875e+06
