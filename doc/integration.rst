@@ -4,12 +4,12 @@ Integration notes
 ``mrx_core`` is delivered as a hardened block of 2246.40 by 1504.44 um with its GDS, LEF, Liberty models, netlists, SPEF and SDC.
 These notes list what the chip around it must provide and what it can rely on.
 
-The block is release 1.5 (``runs/release_1_5.rst``), a functional ECO on the release 1.4 layout that changes when a waiting register reply holds the sweep. Release 1.4 mended the drift removal, the register reply under a slow host and the reset of the FIFO halves, and release 1.3 added the over-range bits to the point records. Every figure below comes from the release 1.5 layout and from the views that ``make replies-views`` wrote from it and ``make replies-views-check`` read back, unless it names another run.
+The block is release 1.6 (``runs/release_1_6.rst``), a physical ECO on the release 1.5 layout that adds antenna diodes at the SRAMs. Release 1.5 changed when a waiting register reply holds the sweep, release 1.4 mended the drift removal, the register reply under a slow host and the reset of the FIFO halves, and release 1.3 added the over-range bits to the point records. Every figure below comes from the release 1.6 layout and from the views that ``make diodes-views`` wrote from it and ``make diodes-views-check`` read back, unless it names another run.
 
 Views
 -----
 
-``make replies-views`` writes every view into ``build/backend/handoff_replies``.
+``make diodes-views`` writes every view into ``build/backend/handoff_diodes``.
 Corners are named as in sign-off: ``slow_1p08V_125C_aged`` (the aged slow corner, maximum RC), ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (minimum RC).
 
 .. list-table::
@@ -226,7 +226,7 @@ Power
 -----
 
 The block takes its supplies only at its TopMetal2 straps (``flow/pdn.tcl``).
-``signoff/mrx_core_replies.toml`` has no ``[power]`` table naming feed points, so sign-off fed each supply over all of its TopMetal2 pin shapes (57 for ``VDD``, 60 for ``VSS``), and these cover every strap over its whole length.
+``signoff/mrx_core_diodes.toml`` has no ``[power]`` table naming feed points, so sign-off fed each supply over all of its TopMetal2 pin shapes (57 for ``VDD``, 60 for ``VSS``), and these cover every strap over its whole length.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ The block takes its supplies only at its TopMetal2 straps (``flow/pdn.tcl``).
    * - Figure
      - Value
    * - Power on the ``workload`` run at 8.51 ns, typical corner
-     - 42.72 mW (clock 9.11 mW)
+     - 42.73 mW (clock 9.11 mW)
    * - Static drop, ``VSS``
      - 1.12 mV (0.09%)
    * - Static drop, ``VDD``
@@ -355,7 +355,7 @@ Their port slack agrees with the flat netlist's nominal slack within 0.003 ns fo
 Kit set-up
 ----------
 
-The long-life set-up is built from the installed kit at build time (``make kit``, into ``build/kit``), and ``make replies-views`` delivers its scripts and results in ``kit/``.
+The long-life set-up is built from the installed kit at build time (``make kit``, into ``build/kit``), and ``make diodes-views`` delivers its scripts and results in ``kit/``.
 It tightens the kit's views and never loosens them.
 
 .. list-table::
@@ -380,12 +380,12 @@ The fast and typical corners use the kit's views unchanged.
 Clock-trunk report
 ------------------
 
-``make clock-trunks`` writes the per-net report of the final layout, and ``make replies-checks`` runs it on the release 1.5 layout into ``build/backend/reports/ihp-sg13g2/mrx_core/replies/6_clock_trunks.rpt``. The report lists every trunk net with its rule, its wire length on each layer, its narrowest width on each layer and its pin-access pieces, and one line for each piece of Metal2 or Metal3 wire that lies more than 2 um from a pin of the net.
-On the release 1.5 layout the report reads 498 trunk nets and no failure, as on releases 1.2 to 1.4, since no ECO changed a trunk net:
+``make clock-trunks`` writes the per-net report of the final layout, and ``make diodes-checks`` runs it on the release 1.6 layout into ``build/backend/reports/ihp-sg13g2/mrx_core/diodes/6_clock_trunks.rpt``. The report lists every trunk net with its rule, its wire length on each layer, its narrowest width on each layer and its pin-access pieces, and one line for each piece of Metal2 or Metal3 wire that lies more than 2 um from a pin of the net.
+On the release 1.6 layout the report reads 498 trunk nets and no failure, as on releases 1.2 to 1.5, since no ECO changed a trunk net:
 
 ::
 
-   Clock trunk nets of build/backend/results/ihp-sg13g2/mrx_core/replies/6_final.odb
+   Clock trunk nets of build/backend/results/ihp-sg13g2/mrx_core/diodes/6_final.odb
    498 trunk nets and 1521 leaf nets below clock ports clk_smp clk_host
    ...
    498 clock trunk nets, 0 failures
@@ -395,7 +395,7 @@ Every trunk net lies on Metal4 and Metal5 at 0.40 um beyond its pin access. Rele
 Metal density
 -------------
 
-``make metal-density`` measures Metal1 to Metal5 on the final GDS over the die and over the kit's 800 um windows (``scripts/metal_density.py``). On release 1.5, without metal fill:
+``make metal-density`` measures Metal1 to Metal5 on the final GDS over the die and over the kit's 800 um windows (``scripts/metal_density.py``). On release 1.6, without metal fill:
 
 .. list-table::
    :header-rows: 1
@@ -405,8 +405,8 @@ Metal density
      - Window min to max (%)
      - Kit rule
    * - Metal1
-     - 27.90
-     - 24.32 to 31.05
+     - 27.92
+     - 24.34 to 31.09
      - M1.j at least 35, M1.k at most 60 over the die; M1Fil.h at least 25, M1Fil.k at most 75 per window
    * - Metal2
      - 15.87
@@ -414,18 +414,25 @@ Metal density
      - M2.j/M2.k 35 to 60; M2Fil.h/M2Fil.k 25 to 75
    * - Metal3
      - 19.57
-     - 14.44 to 25.85
+     - 14.45 to 25.86
      - M3.j/M3.k 35 to 60; M3Fil.h/M3Fil.k 25 to 75
    * - Metal4
-     - 15.95
-     - 7.48 to 24.04
+     - 15.96
+     - 7.48 to 24.05
      - M4.j/M4.k 35 to 60; M4Fil.h/M4Fil.k 25 to 75
    * - Metal5
-     - 9.48
+     - 9.49
      - 5.05 to 14.44
      - M5.j/M5.k 35 to 60; M5Fil.h/M5Fil.k 25 to 75
 
 Every layer is below the die minimum, and most windows below the window minimum, so the chip's fill must cover the block.
+
+Antennas
+--------
+
+Every net that joins an SRAM pin carries a diode near that pin's gate: one beside each driven SRAM input and one beside each gate that an SRAM output drives (827 ``sg13g2_antennanp``, ``doc/plan.rst``, "Release 1.6 ECO"); each tied SRAM input has a tie cell of its own within 55 um of the pin.
+Sign-off's ``antenna`` check (``check_antennas`` on the routed wires) and the own strict check on the GDS, which reads the SRAMs' own metal and gates and counts a diode or drain only from the layer that joins it, both find no violation on release 1.6 (``runs/release_1_6.rst``).
+The chip's wires into the block's pins are the chip's to protect. ``mrx_core.lef`` carries no antenna areas on its pins, so the chip router's antenna check sees neither the gates behind the block's inputs nor the drivers behind its outputs: a diode beside each of the block's inputs and beside each chip gate that the block drives does for the chip what the diodes above do for the SRAMs, and the strict deck on the chip's GDS, with the block's GDS merged, shows what remains.
 
 Known limits
 ------------
