@@ -398,6 +398,24 @@ Placement rows use ideal clocks and placement parasitics, clock-tree rows global
      - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets
      - 1,086,301 (cells)
      - ``release_1_5.rst``
+   * - release 1.6 trial: the diode ECO on the release 1.2 flow's final database, routed as a variant of its own
+     - ECO, route, final report and GDS; strict antenna check before and after
+     - +1.070 (flow)
+     - 0
+     - +0.014 (flow)
+     - 0
+     - 0 router violations; strict antenna check 8 gates before, none after
+     - not measured
+     - ``release_1_6.rst``
+   * - release 1.6: ``make flow-diodes`` on the release 1.5 database, ``make signoff`` at 692e4a5
+     - ECO, route and sign-off (SIGNOFF PASS, 31 checks), own checks, views read back
+     - +0.667 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean; trunk report 0 of 498 nets; strict antenna check no item
+     - 1,090,803 (cells)
+     - ``release_1_6.rst``
 
 Area in the placement rows is the design area that the flow reports (cells and macros), over a core of 3,363,310 um2; in the routed rows it is sign-off's cell area without fill.
 The early sign-off on the global placement of the last run passed its three checks (``lo_port_budget.rst``).
