@@ -844,7 +844,7 @@ Every net that joins an SRAM pin has a diode (``sg13g2_antennanp``) of its own n
 
 - each SRAM input driven by logic, the clock pins included, gets a diode in the pin's column just outside the halo, on the pin's side of the SRAM;
 - each gate that an SRAM output drives gets a diode beside it;
-- an SRAM input held by a tie cell gets none: each such pin has a tie cell of its own, placed by the flow within 55 um of the pin, and the tie cell's drain (0.30 um2 in ``sg13g2_tielo``, 0.39 um2 in ``sg13g2_tiehi``, against the 0.16 um2 from which the deck counts a diode) protects the pin as a diode there would.
+- an SRAM input held by a tie cell gets none: each such pin has a tie cell of its own, placed by the flow within 55 um of the pin, and the tie cell's drain (0.30 um2 in ``sg13g2_tielo``, 0.39 um2 in ``sg13g2_tiehi``, against the 0.16 um2 from which the deck counts a diode) protects the pin as a diode there would. The script gives a diode to a tied pin whose tie cell drives other pins too or stands farther than 60 um from it; no pin is such.
 
 The ECO script (``eco/diodes/eco.tcl``) places each diode at its target, takes out every filler cell, and legalizes the diodes with every start cell locked, so that no start cell moves or changes size.
 The nets that gained a diode are routed again, with the clock trunks held as in the frozen flow; the router's own antenna repair then runs as in every ECO route, and the finish fills the rows again.
