@@ -98,7 +98,7 @@ The functional hold at the typical and fast corners fell by 0.023 and 0.009 ns. 
 How the run was made
 --------------------
 
-Every run below was made in one checkout of 901c130 and its later commits, with the build folder empty at the start, the locked limits beside it and eight threads.
+Every run below but the release run was made in one checkout of 901c130 and its later commits, with the build folder empty at the start, the locked limits beside it and eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -130,11 +130,14 @@ Every run below was made in one checkout of 901c130 and its later commits, with 
    * - ``make signoff`` at 692e4a5 (the layout up to date, so not rebuilt)
      - 08:38 to 09:37
      - ``SIGNOFF PASS mrx_core_diodes`` (31 checks, ``record`` included) and every own check, the strict antenna check with no item; status 0
+   * - release run: ``make signoff`` in a new clone of 692e4a5
+     - 08:41 to 12:00
+     - the whole chain, releases 1.2 to 1.6; ``SIGNOFF PASS mrx_core_diodes`` (31 checks) and every own check; status 0
    * - ``make diodes-views-check``, ``make diodes-views-check-bad-input``
      - 09:47 to 09:50
      - pass: OpenSTA on the views within 1.2 ps of sign-off's worst setup and hold in both modes at all three corners, the models within 0.056 ns (ADC setup, aged slow) and 0.003 ns elsewhere of the flat netlist, 223 signal pins on their edges
 
-No release run from a clean clone of the release 1.6 commit was made: the chain takes about three hours, and the layout, sign-off and own checks above come from one build that ``make`` made from the committed files.
+The release run is one ``make signoff`` in a new clone of 692e4a5 with an empty build folder under ``/var/cache``, the locked limits beside it and a clean environment (``env -i``, an empty ``HOME``), on eight threads, 08:41 to 12:00: the whole chain, releases 1.2 to 1.6, ``SIGNOFF PASS mrx_core_diodes`` (31 checks, ``record`` included) and every own check, the strict antenna check with no item; status 0. Its sign-off figures equal those of the build above.
 
 Sign-off
 --------

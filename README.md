@@ -22,7 +22,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets, registers
 ## Targets and results
 
 The RTL of release 1.2 is frozen at commit 2163dc7 and held in the lock, and the outline is fixed (`runs/rtl_freeze.rst`).
-Release 1.6 is the layout of the release 1.6 ECO (`runs/release_1_6.rst`), built by `make` through releases 1.2 to 1.5 from a checkout of 901c130 in an empty build folder on eight threads, with the stage of f28972b on top, and signed off by `make signoff` at 692e4a5 in that build. Every figure below comes from those runs and from the read-back of its views in the same build; later commits change only records and documents. No release run from a clean clone of the release 1.6 commit was made.
+Release 1.6 is the layout of the release 1.6 ECO (`runs/release_1_6.rst`), built by one `make signoff` through releases 1.2 to 1.5 from a clean clone of 692e4a5 on eight threads in an empty build folder, with the locked limits beside it (08:41 to 12:00). Its figures equal those of the first build and sign-off of the same commit, from which the figures below, and the read-back of its views, come; later commits change only records and documents.
 Release 1.5 (`runs/release_1_5.rst`) can still be signed off with `make signoff-replies`, which signs off release 1.5 as `make signoff` did at aab9ceb, and its figures stand in that record.
 Release 1.4 (`runs/release_1_4.rst`) can still be signed off with `make signoff-mends`, which signs off release 1.4 as `make signoff` did at 81f3b58. Its model tests and function checks (`make mends-model-test`, `make mends-function`), own checks (`make mends-checks`) and views (`make mends-views`, `make mends-views-check`) stay in the tree outside `make signoff` and CI; they ran last at f4c38a8 (its release run) and 81f3b58 (CI).
 Release 1.3 (`runs/release_1_3.rst`) can still be signed off with `make signoff-overrange`, which signs off releases 1.2 and 1.3 as `make signoff` did at commit 2f3c552. Its own checks (`make overrange-checks`, with the clock load inventory) and views (`make overrange-views`, `make overrange-views-check`) stay in the tree outside `make signoff` and CI, and ran last at 2f3c552. Release 1.1 can be built with `make signoff` from a checkout of 6b56687, and release 1.0 from 43d3d8c.
@@ -57,7 +57,7 @@ Timing is at the aged slow corner (slow 1.08 V 125 C Liberty with cell delays ti
 
 ## Status
 
-The design is **signed off** as release 1.6. `make signoff` at 692e4a5, in the build that `make` had made from 901c130 and the release 1.6 stage, gave **SIGNOFF PASS** for `mrx_core_diodes` (31 checks passed, `lock`, `frozen`, `goals`, `record` and `antenna` included), and every own check passed on its layout, the strict antenna check with no item; `make` ended with status 0 (`runs/release_1_6.rst`). `signoff/pending` is empty.
+The design is **signed off** as release 1.6. `make signoff` from a clean clone of 692e4a5 gave **SIGNOFF PASS** for `mrx_core_diodes` (31 checks passed, `lock`, `frozen`, `goals`, `record` and `antenna` included), and every own check passed on its layout, the strict antenna check with no item; `make` ended with status 0 (`runs/release_1_6.rst`). `signoff/pending` is empty.
 
 Closed:
 - Specification, interface, design review (with the clock structure's cases C1 to C4 and K1 to K6, the reset distribution's D1 to D3 and E1 to E11, the over-range change's F1 to F7 and G1 to G7, release 1.4's H1 to H9 and release 1.5's J1 to J9), integration notes, and a bit-exact Python reference model with its tests.
@@ -75,7 +75,6 @@ Closed:
 Open and weaknesses:
 - Sign-off's `antenna` check runs `check_antennas` on the routed wires and reads no layout inside the SRAMs, and the kit's antenna deck counts a diode or drain on every layer once any layer joins it, so neither sees the faults that the strict check finds; the own strict check (`make antenna-gds`) stands in. Nets between standard cells rest on the router's antenna repair and on the strict check, and the tied SRAM inputs on their own tie cells' drains, with no diode of their own.
 - The block's LEF carries no antenna areas on its pins, so a chip router does not see the block's gates and drivers (`doc/integration.rst`, "Antennas").
-- No release run from a clean clone of the release 1.6 commit was made; the release 1.6 figures come from one build that `make` made from the committed files.
 - The ECO script of release 1.6 (`eco/diodes/eco.tcl`) repeats the net and legalization steps of the earlier, frozen ECO scripts.
 - Three reads back to back at 3 of 5 have little margin: the third reply needs 33 words taken in 128 cycles, and the host gives 32 or 33. No hold was seen at every offset and six phases of the ready pattern, but the design review's model of the written rules found holds at a few phases and record latencies (J2). A host below 3 of 5, or one that sends groups more often than every eight points, can see held advances, each of which costs `NO_DRIFT` on two points.
 - The hold's release while the record path is in reset has no testbench case: a hand mutant that keeps the hold through that reset passes every run. The reply bound was checked with one read per host rate, not at its worst moment against the advances.
@@ -139,7 +138,7 @@ It took 9 min 48 s on a clean clone of 692e4a5, with an empty HOME, while other 
 | `make diodes-views`, `make replies-views`, `make mends-views`, `make overrange-views`, `make flow-views` | the hand-off views of release 1.6 in `build/backend/handoff_diodes`, of release 1.5, of release 1.4, of release 1.3 and of release 1.2 (GDS, LEF, Liberty per corner each written in a session of its own, netlists, SPEF per corner, SDC per mode, kit scripts) |
 | `make diodes-views-check`, `make diodes-views-check-bad-input` (and the same for `replies-`, `mends-`, `overrange-` and without a prefix) | reads the views back in OpenSTA, OpenROAD and KLayout against the sign-off run |
 | `make reset-report` | recovery, removal, depth and transition of the reset trees on the final layout |
-| `make signoff` | rebuilds the release 1.6 layout through releases 1.2 to 1.5 from a clean checkout, runs `signoff run` on it and the own checks (release 1.5's chain took 3 h 4 min on eight threads from a clean clone; here the chain through release 1.5 took 1 h 44 min, the release 1.6 ECO 14 min, and sign-off and own checks 59 min) |
+| `make signoff` | rebuilds the release 1.6 layout through releases 1.2 to 1.5 from a clean checkout, runs `signoff run` on it and the own checks (release 1.5's chain took 3 h 4 min on eight threads from a clean clone; the release 1.6 run from a clean clone of 692e4a5 took 3 h 19 min while other runs shared the machine) |
 | `make signoff-replies` | the sign-off of release 1.5 as made at aab9ceb |
 | `make signoff-mends` | the sign-off of release 1.4 as made at 81f3b58 |
 | `make signoff-overrange` | the sign-off of releases 1.2 and 1.3 as made at 2f3c552 (2 h 17 min on eight threads) |
